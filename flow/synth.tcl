@@ -4,6 +4,17 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Unpacked arrays become flip-flops here, one word at a time, so that each
+# register keeps the name of the array element that it holds. Left to the
+# memory passes of coarse synthesis, the two parts of an array written from
+# two generate blocks became one wide word, whose bits took the first part's
+# name: the sign-off comparison with the RTL then paired registers by those
+# names and found 4,413 of 12,425 different in run 8.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Keep the larger modules apart, so that every cell keeps its unit's name
 synth -run :fine
 convert_liberty_areas
