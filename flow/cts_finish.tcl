@@ -250,26 +250,7 @@ source $::env(FUNC_SDC)
 # to the free leaf net within 60 um whose arrival lies nearest the mean, at
 # most ten to a leaf so that its edge stays sharp. A gated register stays
 # behind its gate.
-proc arrival {pin clock corner} {
-    set vertex [lindex [$pin vertices] 0]
-    set source [sta::find_clock $clock]
-    set times {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name tagged mark]
-                && $name eq $corner && $tagged eq $clock} {
-                lappend times [expr {([$path arrival] - [$source time [expr {$mark eq "^" ? "rise" : "fall"}]]) * 1e12}]
-            }
-        }
-        $paths finish
-    }
-    if {[llength $times] != 2} {
-        return ""
-    }
-    return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
-}
+source [file join $::env(FLOW_SCRIPTS) clock_common.tcl]
 
 proc port_registers {block} {
     set inputs {}
@@ -306,7 +287,7 @@ set mean_pins [all_registers -clock clk -clock_pins]
 set total 0.0
 set counted 0
 foreach pin $mean_pins {
-    set time [arrival $pin clk slow]
+    set time [clock_arrival $pin clk slow]
     if {$time ne ""} {
         set total [expr {$total + $time}]
         incr counted
@@ -331,26 +312,25 @@ dict for {name leaf} [free_leaves $block] {
     if {$port ne "clk"} {
         continue
     }
-    set driver NULL
     set time ""
     foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            set driver [$term getInst]
-        } elseif {$time eq ""} {
-            set time [arrival [term_pin $term] clk slow]
+        if {![$term isOutputSignal]} {
+            set time [clock_arrival [term_pin $term] clk slow]
+            break
         }
     }
     lappend candidates [list $net $x $y $time]
 }
 
 set taken {}
+set moves {}
 set moved 0
 set kept 0
 set gated 0
 foreach inst [port_registers $block] {
     set clock [$inst findITerm CLK]
     set net [$clock getNet]
-    set time [arrival [term_pin $clock] clk slow]
+    set time [clock_arrival [term_pin $clock] clk slow]
     if {$time eq "" || abs($time - $mean) <= 10} {
         continue
     }
@@ -378,6 +358,7 @@ foreach inst [port_registers $block] {
         puts [format "cts: port register %s is %+.1f ps from the mean with no nearer net within 60 um" [$inst getName] [expr {$time - $mean}]]
         continue
     }
+    dict set moves $inst [list $net [lindex $best 0]]
     $clock disconnect
     $clock connect [lindex $best 0]
     dict incr taken [lindex $best 0]
@@ -386,6 +367,69 @@ foreach inst [port_registers $block] {
         [expr {$time - $mean}] [expr {[lindex $best 1] - $mean}] [[lindex $best 0] getName]]
 }
 puts "cts: $moved port registers moved nearer the mean, $kept without a nearer net, $gated gated"
+
+# Keep the edges sharp on the leaves that took registers
+# A register moved up to 60 um from its new leaf's driver, or a leaf loaded
+# with ten more, can see a clock edge slower than sign-off's limit of 60 ps
+# at the typical corner (run 8: 15 pins at up to 70 ps). The placement
+# estimate at SS read within 1.5 ps of sign-off's routed figure at TT on
+# those pins, so each leaf that took registers is read at SS, and while any
+# of its register clock pins is over 45 ps, the moved register farthest from
+# its driver goes back to its own leaf.
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK"} {
+            set worst [expr {max($worst, [pin_slew [term_pin $term] slow])}]
+        }
+    }
+    return $worst
+}
+
+proc driver_distance {net inst} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            lassign [[$term getInst] getLocation] x y
+            lassign [$inst getLocation] inst_x inst_y
+            return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        }
+    }
+    error "clock net [$net getName] has no driver"
+}
+
+set returned 0
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+dict for {leaf count} $taken {
+    while {[set slew [leaf_slew $leaf]] > 45} {
+        set farthest ""
+        dict for {inst move} $moves {
+            lassign $move home onto
+            if {$onto ne $leaf} {
+                continue
+            }
+            set distance [driver_distance $leaf $inst]
+            if {$farthest eq "" || $distance > [lindex $farthest 1]} {
+                set farthest [list $inst $distance]
+            }
+        }
+        if {$farthest eq ""} {
+            puts [format "cts: leaf %s at %.1f ps at SS with no moved register left on it" [$leaf getName] $slew]
+            break
+        }
+        set inst [lindex $farthest 0]
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        $clock connect [lindex [dict get $moves $inst] 0]
+        set moves [dict remove $moves $inst]
+        incr returned
+        puts [format "cts: leaf %s at %.1f ps at SS, port register %s (%.1f um from its driver) returned to its own leaf" \
+            [$leaf getName] $slew [$inst getName] [ord::dbu_to_microns [lindex $farthest 1]]]
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+    }
+}
+puts "cts: [dict size $moves] port registers stay moved, $returned returned for clock slew"
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners

@@ -45,33 +45,8 @@ proc newest_database {results} {
     error "no database after clock tree synthesis in $results"
 }
 
-proc picoseconds {seconds} {
-    return [expr {$seconds * 1e12}]
-}
-
-# Register clock latencies
-# A path's tag reads "index corner edge-and-side clock source-edge (clock prop) ...".
-proc latencies {pin clock} {
-    set found {}
-    set vertex [lindex [$pin vertices] 0]
-    set source [sta::find_clock $clock]
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> corner name mark]} {
-                continue
-            }
-            if {$name ne $clock} {
-                continue
-            }
-            set edge_time [$source time [expr {$mark eq "^" ? "rise" : "fall"}]]
-            dict set found $corner $side [picoseconds [expr {[$path arrival] - $edge_time}]]
-        }
-        $paths finish
-    }
-    return $found
-}
+# Register clock latencies and pin slews
+source [file join $root flow clock_common.tcl]
 
 # Clock-path slew limits
 proc clock_slew_limits {sdc clocks} {
@@ -140,18 +115,6 @@ proc tree_pins {clock} {
     return $pins
 }
 
-proc pin_slew {pin corner} {
-    set vertices [$pin vertices]
-    set scene [sta::find_scene $corner]
-    set worst 0.0
-    foreach vertex $vertices {
-        foreach edge {rise fall} {
-            set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $scene] max 0 3])}]
-        }
-    }
-    return $worst
-}
-
 proc run {} {
     global root results platform clocks corners macros problems
 
@@ -217,7 +180,7 @@ proc run {} {
         }
         set times {}
         foreach pin $sinks {
-            dict for {corner sides} [latencies $pin $clock] {
+            dict for {corner sides} [clock_latencies $pin $clock] {
                 if {[dict exists $sides min] && [dict exists $sides max]} {
                     dict lappend times $corner [list [dict get $sides min] [dict get $sides max]]
                 }
