@@ -42,7 +42,13 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Routed wires cost setup: run 8 lost 23 ps from global route (+5.2 ps) to
+# the routed design (-18.3 ps), so repair aims 20 ps above zero.
+export SETUP_SLACK_MARGIN = 20
+# Routed slews exceed the placement estimates: in run 8 a 58-load net in
+# filter stage 5 reached 366 ps against Liberty's 320 ps, so every repair
+# of slew aims 20% under the limit.
+export SLEW_MARGIN = 20
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
