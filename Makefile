@@ -50,7 +50,7 @@ place: floorplan
 
 cts: place
 	$(STAGE) cts --result $(RESULTS)/4_cts.odb --after $(RESULTS)/3_place.odb.sha256 \
-	    --inputs flow/config.mk flow/layout.mk flow/cts_prepare.tcl flow/cts_finish.tcl constraints/func.sdc \
+	    --inputs flow/config.mk flow/layout.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_common.tcl constraints/func.sdc \
 	    -- $(ORFS) do-cts
 
 # Detailed routing is most of the run, so it takes twelve threads, a
@@ -69,9 +69,11 @@ finish: route
 
 eco: finish
 	$(STAGE) eco --result $(ECO_RESULTS)/6_final.gds --after $(RESULTS)/6_final.gds.sha256 \
-	    --inputs flow/config.mk flow/layout.mk flow/eco.tcl constraints/func.sdc \
+	    --inputs flow/config.mk flow/layout.mk flow/eco.tcl flow/eco_route.tcl constraints/func.sdc \
 	    -- mkdir -p $(ECO_RESULTS) \
 	    -- $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_RESULTS=$(ECO_RESULTS) \
+	    -- taskset -c $(ROUTE_CPUS) $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	        RUN_LOG_NAME_STEM=eco_route ECO_RESULTS=$(ECO_RESULTS) \
 	    -- $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Placement checks for CI

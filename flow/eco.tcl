@@ -1,11 +1,20 @@
-# Fluting-DFE routed ECO
+# Fluting-DFE routed ECO, first session: repairs on the routed database
+# The second session (flow/eco_route.tcl) routes what this one changed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Record each signal net's pins and where they stand
+# Each instance's master, and each signal net's pins and where they stand
+proc masters {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        dict set found [$inst getName] [[$inst getMaster] getName]
+    }
+    return $found
+}
+
 proc net_pins {block} {
     set found {}
     foreach net [$block getNets] {
@@ -25,119 +34,75 @@ proc net_pins {block} {
 # Time the routed wires at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(ECO_RESULTS) 6_final.spef]
+set spef [file join $::env(ECO_RESULTS) eco_before.spef]
 write_spef $spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
+puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
-set before [net_pins $block]
+report_check_types -max_slew -max_capacitance -violators
 
-# Give the far sinks of a leaf their own buffer
-# The registers moved onto a leaf after the tree, to clock them near the mean
-# arrival, can stand up to 60 um from its driver, and the routed wire gives
-# them clock edges slower than sign-off's 60 ps at the typical corner. Where
-# a leaf has three or more registers more than 25 um from its driver, those
-# registers move to a new buffer at their centre.
-proc split_far_sinks {block} {
-    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-    set count 0
-    foreach net [$block getNets] {
-        if {![string match clknet_leaf_* [$net getName]]} {
-            continue
-        }
-        set driver NULL
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver [$term getInst]
-            }
-        }
-        if {$driver eq "NULL"} {
-            continue
-        }
-        lassign [$driver getLocation] x y
-        set far {}
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            if {[$term isOutputSignal] || [[$inst getMaster] isBlock]} {
-                continue
-            }
-            lassign [$inst getLocation] sink_x sink_y
-            if {abs($sink_x - $x) + abs($sink_y - $y) > [ord::microns_to_dbu 25]} {
-                lappend far $term
-            }
-        }
-        if {[llength $far] < 3} {
-            continue
-        }
-        set sum_x 0
-        set sum_y 0
-        foreach term $far {
-            lassign [[$term getInst] getLocation] sink_x sink_y
-            incr sum_x $sink_x
-            incr sum_y $sink_y
-        }
-        set name "[$net getName]_far"
-        set buffer [odb::dbInst_create $block $master "clkbuf_$name"]
-        $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-        $buffer setPlacementStatus PLACED
-        set new [odb::dbNet_create $block $name]
-        $new setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $new
-        foreach term $far {
-            $term disconnect
-            $term connect $new
-        }
-        puts "eco: [llength $far] registers of [$net getName] moved to clkbuf_$name"
-        incr count
-    }
-    return $count
-}
-
-# Every edit comes after the incremental global route starts, so that it
-# sees each changed net. Then slew and capacitance are repaired first, then
-# setup and hold. Hold repair may use the HB delay cells, as after the tree.
+# Repairs
+# The fillers leave, and the incremental global route starts before any
+# edit, so that it sees each changed net. Slew and capacitance first, then
+# setup and hold; hold repair may use the HB delay cells, as after the tree.
+# The margins are the ECO's own: its parasitics are extracted from the
+# routed wires, so it aims only a little above zero and changes few nets.
+set ::env(SETUP_SLACK_MARGIN) 10
+set ::env(HOLD_SLACK_MARGIN) 5
+set ::env(SLEW_MARGIN) 10
 remove_fillers
+set before_masters [masters $block]
+set before_pins [net_pins $block]
 global_route -start_incremental
-puts "eco: [split_far_sinks $block] far sink groups buffered"
-global_connect
 repair_design_helper
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing_helper -setup
 repair_timing_helper -hold
+puts "eco: after repair, before legalization"
+report_worst_slack -max
+report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
+
+# Legalize only the new and resized cells
+# Every other cell is locked while the placer runs, so that the routed
+# wires around it stay valid, and placed again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_masters $name]
+        && [dict get $before_masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set changed [expr {[llength [$block getInsts]] - [llength $locked]}]
+puts "eco: [llength $locked] cells locked, $changed new, resized or fixed cells free to move"
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Reroute every net whose pins changed or moved
-set rerouted 0
+set rerouted {}
 dict for {name pins} [net_pins $block] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    if {[dict exists $before_pins $name] && [dict get $before_pins $name] eq $pins} {
         continue
     }
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    incr rerouted
+    lappend rerouted $name
 }
-puts "eco: rerouting $rerouted nets"
+puts "eco: [llength $rerouted] nets to reroute"
+set file [open [file join $::env(REPORTS_DIR) eco_nets.txt] w]
+puts $file [join $rerouted \n]
+close $file
 global_route -end_incremental
-detailed_route -output_drc [file join $::env(REPORTS_DIR) eco_route_drc.rpt] -verbose 1
 
-# Fill and supply connections
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# Time the result and write it as the filled stage of the eco variant
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
-report_worst_slack -max
-report_worst_slack -min
-write_db [file join $::env(ECO_RESULTS) 6_1_fill.odb]
-write_sdc -no_timestamp [file join $::env(ECO_RESULTS) 6_1_fill.sdc]
+write_db [file join $::env(ECO_RESULTS) eco_1_repair.odb]
+write_sdc -no_timestamp [file join $::env(ECO_RESULTS) eco_1_repair.sdc]
