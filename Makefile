@@ -69,11 +69,9 @@ finish: route
 
 eco: finish
 	$(STAGE) eco --result $(ECO_RESULTS)/6_final.gds --after $(RESULTS)/6_final.gds.sha256 \
-	    --inputs flow/config.mk flow/layout.mk flow/eco.tcl flow/eco_route.tcl constraints/func.sdc \
+	    --inputs flow/config.mk flow/layout.mk flow/eco.tcl flow/clock_common.tcl constraints/func.sdc \
 	    -- mkdir -p $(ECO_RESULTS) \
 	    -- $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_RESULTS=$(ECO_RESULTS) \
-	    -- taskset -c $(ROUTE_CPUS) $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-	        RUN_LOG_NAME_STEM=eco_route ECO_RESULTS=$(ECO_RESULTS) \
 	    -- $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Placement checks for CI
@@ -114,11 +112,13 @@ test-early: ci-place
 # Sign-off
 # The whole sign-off run on the final layout, then the project's own checks
 # of what the sign-off command does not judge.
-FINAL := build/flow/results/asap7/fluting_dfe/base
+# The final layout is the ECO's: the routed design with its threshold-voltage
+# swaps
+FINAL := build/flow/results/asap7/fluting_dfe/eco
 PINNED := taskset -c $(CPUS)
 
 .PHONY: signoff own-checks scan-shift xcheck cell-share clock-report check-layout picture
-signoff: finish
+signoff: eco
 	signoff run signoff/fluting_dfe.toml --out build/signoff/fluting_dfe
 	$(MAKE) --no-print-directory own-checks
 
@@ -128,7 +128,7 @@ scan-shift:
 	$(PINNED) python3 scripts/scan_shift.py $(FINAL)/6_final.v --chains build/flow/scan/chains_cts.txt
 
 xcheck:
-	$(PINNED) python3 scripts/xcheck.py $(FINAL)/1_2_yosys.v $(FINAL)/6_final.v
+	$(PINNED) python3 scripts/xcheck.py $(RESULTS)/1_2_yosys.v $(FINAL)/6_final.v
 
 cell-share:
 	$(PINNED) python3 scripts/cell_share.py $(FINAL)/6_final.odb

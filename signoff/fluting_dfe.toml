@@ -5,8 +5,15 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/fluting_dfe/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/fluting_dfe/base/6_final.odb"
-gds = "build/flow/results/asap7/fluting_dfe/base/6_final.gds"
+odb = "build/flow/results/asap7/fluting_dfe/eco/6_final.odb"
+gds = "build/flow/results/asap7/fluting_dfe/eco/6_final.gds"
+
+# The ECO swaps cells for their twins of another threshold voltage and
+# nothing else: every cell, place, pin and wire of the routed design stays.
+[frozen]
+start = "build/flow/results/asap7/fluting_dfe/base/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 
 [[mode]]
 name = "func"
