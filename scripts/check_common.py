@@ -141,6 +141,22 @@ def final_netlist(check, directory):
     raise CannotRun(f"neither 6_final.v nor 6_final.odb is in {RESULTS}")
 
 
+def flop_delays(text):
+    """Flip-flop outputs 20 ps after the clock
+
+    The kit's models switch in zero time, so behind a clock tree whose
+    leaves lie at different depths a flop could take its neighbour's new
+    value in the same edge, as no real flop does: run 9's layout lost 1 to
+    4 stages in three scan chains that way. Each flip-flop's output buffer
+    gets 20 ps (the models' time unit is 1 ns), less than any flop's
+    clock-to-output in Liberty. Latches and clock gates keep zero delay, so
+    that a gated clock does not arrive late.
+    """
+    def delay(module):
+        return re.sub(r"\bbuf \((QN?),", r"buf #(0.02) (\1,", module[0])
+    return re.sub(r"^module (?:DFF|SDF)\w*.*?^endmodule", delay, text, flags=re.M | re.S)
+
+
 def cell_models(check, directory):
     """Models with flavour copies"""
     sources = sorted((PLATFORM / "verilog/stdcell").glob("asap7sc7p5t_*_RVT_*.v"))
@@ -149,14 +165,18 @@ def cell_models(check, directory):
         raise CannotRun(f"the cell models under {PLATFORM / 'verilog/stdcell'} are missing")
     directory.mkdir(parents=True, exist_ok=True)
     models = []
+    delayed = 0
     for source in sources + [spare]:
-        models.append(source)
-        text = source.read_text()
-        for flavour in FLAVOURS:
+        text = flop_delays(source.read_text())
+        delayed += text.count("buf #(0.02)")
+        for flavour in ("R",) + FLAVOURS:
             copy = directory / f"{source.stem}_{flavour}.v"
             copy.write_text(re.sub(r"(_ASAP7_75t_)R\b", rf"\g<1>{flavour}", text))
             models.append(copy)
-    check.say(f"{len(models)} cell model files, RVT from the kit, LVT and SLVT copies in {directory}")
+    if not delayed:
+        raise CannotRun("no flip-flop output found to delay in the cell models")
+    check.say(f"{len(models)} cell model files in {directory}: the kit's RVT models with their LVT and SLVT copies, "
+              f"{delayed} flip-flop outputs 20 ps after the clock")
     return models
 
 
