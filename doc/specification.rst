@@ -366,10 +366,16 @@ settings (``flow/cts_prepare.tcl``, ``flow/cts_finish.tcl``):
 - Port budgets count from the mean clock arrival at the registers, so each
   free-running register on a port path that the tree clocks more than
   10 ps from the mean at SS moves to a leaf within 60 um that is nearer
-  it, at most ten to a leaf.
+  it, at most ten to a leaf. While a leaf that took registers has a
+  register clock pin over 45 ps at SS (placement estimate), the moved
+  register farthest from its driver goes back, to hold the 60 ps
+  clock-pin slew limit at TT.
 - The constraints are read again with the tree built, and setup and hold are
   repaired at both corners. Hold repair may use the HB delay cells, one of
   which covers an SRAM input's 50 ps of hold.
+- After routing, the ECO stage (``flow/eco.tcl``) swaps cells for their
+  twins of another threshold voltage along the worst setup and hold paths
+  and on the drivers of slow nets; no cell moves and no wire changes.
 
 Verification
 ------------
@@ -462,6 +468,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 3f83da2, the last to change it, which moved the
-adder-tree level functions into ``dfe_pkg``. The layout of run 8
+adder-tree level functions into ``dfe_pkg``. The layout of run 9
 is synthesized from it, and a later change to the RTL starts the flow again
 from synthesis.

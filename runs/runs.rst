@@ -5,7 +5,9 @@ Each row is one run of the flow that decided something. Slack is at the
 slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty), and hold
 at the fast corner. A dash means that the run did not reach the stage that
 gives the figure. Marker counts are those of the detailed router's pass
-named, for runs that were stopped before the router finished.
+named, for runs that were stopped before the router finished. Run 9's
+routed row is the flow's final report (OpenROAD's extraction) before the
+ECO; its final row is the sign-off command's, on the ECO's layout.
 
 === ============================== ============== ============ ====== ======= ======== =============== ============= ======================
 Run What changed                   Stage          WNS ps       TNS ps Hold ps Overflow DRC markers     Cell area um2 Record
@@ -18,4 +20,6 @@ Run What changed                   Stage          WNS ps       TNS ps Hold ps Ov
 6   trunk rule at default width    detailed route \-           \-     \-      0        29,926 (pass 0) \-            04_routing.rst
 7   leaf-ordered chains, HB cells  detailed route +4.1 tree    0      \-      0        31,225 (pass 0) 12,949 placed 05_hold_and_routing.rst
 8   port registers at the mean     final          -18.3        -18.3  -4.1    0        0               14,090 final  05_hold_and_routing.rst
+9   arrays by word, slew guard,    routed         -55.5        -234.7 -4.8    0        0               \-            06_names_and_eco.rst
+\   repair margins, swap ECO       ECO (final)    +10.4        0      +5.1    0        0               14,169 final  06_names_and_eco.rst
 === ============================== ============== ============ ====== ======= ======== =============== ============= ======================

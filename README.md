@@ -9,39 +9,30 @@ ASAP7 hard macro, `fluting_dfe`, clocked at 1.0 GHz, with eight SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run 8 (`make picture`): the two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, pins by edge.*
+*Routed layout of run 9 after its ECO (`make picture`): the two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, pins by edge.*
 
 ## Status
 
-The block is not signed off: the whole sign-off run on the routed layout
-of run 8 ends `SIGNOFF OPEN`: 25 checks pass, and `rtl`, `slack`,
-`clocks` and `electrical` are open in `signoff/pending`. The layout comes
-from the flow of commit f381cb8, which later commits leave unchanged up to
-the GDS. Everything else that the sign-off command judges
-passes on that layout, among them routing with no marker, DRC (the kit's
-deck on the 89 of the die's 442 windows that the command draws), the
-connectivity check that stands in for LVS (ASAP7 has no LVS deck: the
-GDS's metal and vias are traced to the cells' pins), the static drop,
-equivalence of the final netlist with the synthesized one, crossings, the
-bench on the final netlist and the throughput goals. The comparison of the
-netlist with the RTL register by register does not pass yet (see
-`signoff/pending`).
+The block is signed off at the specification's targets: the whole
+`signoff run` on the layout of run 9 after its ECO ends `SIGNOFF PASS`
+(see `runs/06_names_and_eco.rst`), and `signoff/pending` is empty. The
+layout comes from the flow of commit 279ec18 (`make eco`); the sign-off
+run (30 checks passed; antenna, rebuilt, levels and faults have nothing
+to judge) and the project's own checks ran on it with the files of the
+commit that records run 9. Among the checks: routing with no marker, DRC (the kit's deck on the
+89 of the die's 442 windows that the command draws), the connectivity
+check that stands in for LVS (ASAP7 has no LVS deck: the GDS's metal and
+vias are traced to the cells' pins), the static drop, equivalence of the
+final netlist with the synthesized one, the register-by-register
+comparison with the RTL, the ECO's frozen check against the routed
+design, crossings, the bench on the final netlist and the throughput
+goals.
 
 All units are in at full size, the bench passes its eleven runs
 bit-exactly against the reference model, and the flow runs from synthesis
-to GDS at 1.0 GHz (`runs/05_hold_and_routing.rst`). Open:
-
-- setup -18.3 ps on one endpoint at SS, hold -4.1 ps on one endpoint at
-  FF, 58 pins of filter stage 5 over Liberty's slew limit, and
-  15 register clock pins at up to 70.4 ps against the 60 ps clock-pin slew
-  limit at TT;
-- 4,413 registers whose next states the register-by-register comparison
-  with the RTL finds different or cannot match, although the bench passes
-  on the final netlist; most are registered carry-save rows and what they
-  feed; the cause is not found;
-- the ECO stage on the routed database (`make eco`), which repairs the
-  slew, setup, hold and clock-slew misses in its session but whose detailed routing restarted over the whole
-  design and was stopped (run 8's record says how it is to run next).
+to GDS at 1.0 GHz. The ECO stage swaps cells for their twins of another
+threshold voltage only, so that no wire moves; an ECO that adds cells is
+not available (`runs/06_names_and_eco.rst` says why).
 
 The RTL is frozen at commit 3f83da2, which moved the adder-tree level
 functions into `dfe_pkg`; later commits change only the flow, the checks
@@ -52,24 +43,26 @@ named in `runs/`.
 
 | Target (specification) | Bound | Measured | Where from |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | WNS -18.3 ps on 1 endpoint (extracted, run 8); placed +79.8 ps | `signoff run`, slack |
-| Hold at FF, 10 ps uncertainty | 0 ps | -4.1 ps on 1 endpoint (run 8) | `signoff run`, slack |
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | WNS +10.4 ps (extracted, run 9 after the ECO); -55.5 ps routed before it | `signoff run`, slack |
+| Hold at FF, 10 ps uncertainty | 0 ps | +5.1 ps (run 9) | `signoff run`, slack |
+| Slew and capacitance | Liberty | no pin over; worst slew 303.5 ps at SS against 320 ps (run 9) | `signoff run`, electrical |
+| Register clock-pin slew at TT | 60 ps | 58.3 ps (run 9) | `signoff run`, clocks |
 | Listen-mode context change | 64 cycles | 38 | bench `test=workload`, `FIGURE context_change_cycles` |
 | Switch request to first wide output | 2,048 cycles | 1,085 | bench, `FIGURE switch_cycles` |
 | Three listen links a bank | 960 cycles | 882 | bench, `FIGURE listen_bank_cycles` |
 | Dropped samples at 2.0 GS/s | 0 | 0 | bench, `FIGURE dropped_samples` |
-| Synthesized cells | 102,000 (1.5 x 68,000) | 89,585 | `signoff run`, size (run 8) |
-| SLVT share of cells | 25% | 0.33% (309 of 92,889 cells) | `scripts/cell_share.py` on the final database (run 8) |
-| Starting utilization | 46% | 45.8% (cells and macros over the core, after snapping the outline to the grid) | `scripts/check_floorplan.py` |
-| Outline | 1.6:1 | 250.56 x 157.68 um core (1.59:1) | run 8 |
-| Pin edges, M7 reservation, chains | specification | held on the routed design, every signal wire read | `make check-layout` (run 8) |
-| Detailed routing | no marker | 0 markers after 7 passes | run 8 |
-| Static IR drop | 3% a rail | 2.11% (14.8 mV), fed at 63 points on the M7 straps of each rail | `signoff run`, ir (run 8) |
-| Port budgets, exceptions, constrained endpoints | limits file | pass | `signoff run` (run 8) |
+| Synthesized cells | 102,000 (1.5 x 68,000) | 90,374 | `signoff run`, size (run 9) |
+| SLVT share of cells | 25% | 0.4% (352 of 94,559 cells) | `scripts/cell_share.py` on the final database (run 9) |
+| Starting utilization | 46% | 46.1% (cells and macros over the core, after snapping the outline to the grid) | `scripts/check_floorplan.py` (run 9) |
+| Outline | 1.6:1 | 250.56 x 157.68 um core (1.59:1) | run 9 |
+| Pin edges, M7 reservation, chains | specification | held on the routed design, every signal wire read | `make check-layout` (run 9) |
+| Detailed routing | no marker | 0 markers after 6 passes | run 9 |
+| Static IR drop | 3% a rail | 2.11% (14.8 mV), fed at 63 points on the M7 straps of each rail | `signoff run`, ir (run 9) |
+| Port budgets, exceptions, constrained endpoints | limits file | pass | `signoff run` (run 9) |
 | Line and branch coverage | 90% | 99.0% and 98.3% | `signoff run`, coverage |
 | Mutants caught | 26 of 30, 14 of 20 | pass | `signoff run`, mutants |
-| Bench on gate-level netlists | every run | 22 of 22 pass on the synthesized and final netlists | `signoff run`, gatesim (run 8) |
-| Scan shift through all nine chains | every chain | pass on the final netlist | `scripts/scan_shift.py` (run 8) |
+| Bench on gate-level netlists | every run | 22 of 22 pass on the synthesized and final netlists | `signoff run`, gatesim (run 9) |
+| Scan shift through all nine chains | every chain | pass on the final netlist | `scripts/scan_shift.py` (run 9) |
 
 ## Using the repository
 
@@ -85,8 +78,8 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make synth`, `make floorplan`, `make place` | the flow up to a stage |
 | `make cts`, `make route`, `make finish` | clock tree, routing, GDS |
 | `make ci-place` | placement and its checks: constraints, macros, supplies, floorplan |
-| `make eco` | the routed ECO stage (open: see the status above) |
-| `make signoff` | the layout to GDS, the whole `signoff run` and the project's own checks |
+| `make eco` | the routed ECO stage: threshold-voltage swaps for setup, slew and hold, and the GDS |
+| `make signoff` | the layout to GDS and the ECO, the whole `signoff run` and the project's own checks |
 | `make own-checks` | scan shift, four-state simulation, SLVT share, clock report, routed floorplan check |
 
 Each stage runs again only when the content of its inputs changes. Results
