@@ -92,7 +92,9 @@ odb's ``swapMaster``, which keeps every wire: along the worst setup paths
 (faster twins where hold keeps 15 ps), on the drivers of nets whose loads
 see more than 304 ps of slew (the fastest twin) and along the worst hold
 paths (slower twins where setup keeps 25 ps). It stops if any cell moved,
-changed its footprint, appeared or went. Sign-off's ``frozen`` check,
+changed its footprint, appeared or went; that guard, run on run 8's
+database with one buffer moved by 54 database units, stopped naming the
+buffer. Sign-off's ``frozen`` check,
 configured against the routed design, proves the same from the other
 side: every cell, place, pin and M1 to M7 shape stays.
 
@@ -107,9 +109,11 @@ looked into.
 Run 9
 -----
 
-Run 9 ran from synthesis to the ECO at commit 279ec18 (``make eco``),
-its whole sign-off run at commit 279ec18 with the flip-flop model change
-of 35203c9 for the own checks.
+Run 9's layout comes from the flow of commit 279ec18, from synthesis to
+the ECO (``make eco``). Its final sign-off run and own checks ran with the
+files of commit 8bd7d33, whose only changes since 279ec18 are the own
+checks' flip-flop models (35203c9), the emptied pending list and the
+records.
 
 ======================================= ==================================
 Figure                                  Value
@@ -150,6 +154,16 @@ registers' hold at FF. The ECO's setup swaps gave those hold cells their
 LVT twins, which took about 50 ps off each path, where hold kept at least
 15 ps.
 
+The timer's worst-slack reading inside the ECO's session is not to be
+trusted after a swap: it read -1,358.5 ps after the setup swaps and -568.0
+ps after the hold swaps, while each swapped path's own endpoint read
+positive, the final report's fresh timing of the written database read
++10.4 ps and sign-off read +10.4 ps. The cause was not looked into. The
+ECO's guards (hold kept through a cell before a setup swap, setup kept
+before a hold swap) read the same timer pin by pin, so they rest on it;
+sign-off's slack check on the result is what shows that none of them let
+a miss through.
+
 Sign-off
 --------
 
@@ -162,8 +176,8 @@ worst 303.5 ps at SS against 320) and ``clocks`` (register clock-pin slew
 at most 58.3 ps at TT against 60; port skew at most 32.9 ps against 50).
 The rows are removed, and the whole run again on the same layout, with
 ``signoff/pending`` empty, ended ``SIGNOFF PASS``: 30 checks passed, and
-antenna, rebuilt, levels and faults had nothing to judge. ``frozen`` passed 19 of 19 items against the routed
-design before the ECO, IR drop was 2.11% on VDD and 2.09% on VSS, and the
+antenna, rebuilt, levels and faults had nothing to judge. ``frozen``
+passed 19 of 19 items against the routed design before the ECO, IR drop was 2.11% on VDD and 2.09% on VSS, and the
 deck ran on 89 of the die's 442 windows, as the command draws them.
 
 The own checks on the same layout: scan shift through all nine chains
@@ -179,11 +193,12 @@ The scan shift simulation first failed on run 9's final netlist, and on
 the routed netlist before the ECO alike: chains 4, 5 and 7 shifted 1,511,
 1,514 and 1,513 stages where they hold 1,515, 1,515 and 1,516. The kit's
 cell models switch in zero time, so behind clock leaves at different
-depths a flop took its neighbour's new value in the same edge. Sign-off's
+depths a flop can take its neighbour's new value in the same edge. Sign-off's
 hold check, with real delays, passes in shift mode. ``scripts/check_common.py``
 now gives each flip-flop model's output 20 ps (latches and clock gates keep
-zero), and all nine chains then shift their pattern. The check still
-fails on a chain order with one flop left out of chain 8, which names the
-flop that no chain lists. The four-state simulation, which uses the same
+zero), and all nine chains then shift their pattern. With those models
+the check still fails on a chain order with one flop left out of chain 8:
+it names the flop that no chain lists, and finds 93 stages shifting where
+the order lists 92. The four-state simulation, which uses the same
 models, passed before the change and again with it (6,000 cycles on the
 synthesized and on the final netlist).
