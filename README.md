@@ -18,9 +18,10 @@ The block is signed off at the specification's targets: the whole
 (see `runs/06_names_and_eco.rst`), and `signoff/pending` is empty. The
 layout comes from the flow of commit 279ec18 (`make eco`); the sign-off
 run (30 checks passed; antenna, rebuilt, levels and faults have nothing
-to judge) and the project's own checks ran on it with the files of the
-commit that records run 9. Among the checks: routing with no marker, DRC (the kit's deck on the
-89 of the die's 442 windows that the command draws), the connectivity
+to judge) and the project's own checks ran on it with the files of
+commit 8bd7d33, which records run 9. Among the checks: routing with no
+marker, DRC (the kit's deck on the 89 of the die's 442 windows that the
+command draws; the other windows were not checked), the connectivity
 check that stands in for LVS (ASAP7 has no LVS deck: the GDS's metal and
 vias are traced to the cells' pins), the static drop, equivalence of the
 final netlist with the synthesized one, the register-by-register
