@@ -180,6 +180,10 @@ antenna, rebuilt, levels and faults had nothing to judge. ``frozen``
 passed 19 of 19 items against the routed design before the ECO, IR drop was 2.11% on VDD and 2.09% on VSS, and the
 deck ran on 89 of the die's 442 windows, as the command draws them.
 
+``make signoff`` at commit 969c81e then found every stage's inputs
+unchanged (synthesis to the ECO skipped by content hash), and its sign-off
+run and own checks gave the same verdicts in 43.5 minutes.
+
 The own checks on the same layout: scan shift through all nine chains
 (after the model change below), the four-state simulation, the SLVT
 share, the clock report (clk skew 108.4 ps at SS and 99.7 ps at FF on the
