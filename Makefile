@@ -115,7 +115,6 @@ test-early: ci-place
 # The final layout is the ECO's: the routed design with its threshold-voltage
 # swaps
 FINAL := build/flow/results/asap7/fluting_dfe/eco
-PINNED := taskset -c $(CPUS)
 
 .PHONY: signoff own-checks scan-shift xcheck cell-share clock-report check-layout picture
 signoff: eco

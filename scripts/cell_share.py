@@ -5,7 +5,7 @@ import collections
 import pathlib
 import re
 
-from check_common import RESULTS, SCRATCH, Check, CannotRun, existing, openroad, stamp
+from check_common import FINAL, SCRATCH, Check, CannotRun, existing, openroad, stamp
 
 LIMIT_PERCENT = 25.0
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
@@ -57,7 +57,7 @@ def masters_from_netlist(netlist):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the share of SLVT cells among the standard cells.")
-    parser.add_argument("design", nargs="?", default=str(RESULTS / "6_final.odb"), help="database or netlist")
+    parser.add_argument("design", nargs="?", default=str(FINAL / "6_final.odb"), help="database or netlist")
     parser.add_argument("--limit", type=float, default=LIMIT_PERCENT, help="highest SLVT share in percent")
     parser.add_argument("--out", default=str(SCRATCH / "cell_share"), help="scratch folder")
     arguments = parser.parse_args()

@@ -10,7 +10,10 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 RESULTS = ROOT / "build/flow/results/asap7/fluting_dfe/base"
-CHAINS = ROOT / "build/flow/scan/chains.txt"
+# The final layout is the ECO's; the chain order is the one that the clock
+# tree stage leaves, which the ECO keeps
+FINAL = ROOT / "build/flow/results/asap7/fluting_dfe/eco"
+CHAINS = ROOT / "build/flow/scan/chains_cts.txt"
 SCRATCH = ROOT / "build/own_checks"
 FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms/asap7"
@@ -135,10 +138,10 @@ def netlist_from(check, path, directory):
 
 def final_netlist(check, directory):
     """Final netlist or database"""
-    for candidate in (RESULTS / "6_final.v", RESULTS / "6_final.odb"):
+    for candidate in (FINAL / "6_final.v", FINAL / "6_final.odb"):
         if candidate.exists():
             return netlist_from(check, candidate, directory)
-    raise CannotRun(f"neither 6_final.v nor 6_final.odb is in {RESULTS}")
+    raise CannotRun(f"neither 6_final.v nor 6_final.odb is in {FINAL}")
 
 
 def flop_delays(text):

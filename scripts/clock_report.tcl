@@ -1,9 +1,10 @@
 # Fluting-DFE clock tree report
 
 # Run: openroad -no_init -threads 4 -exit scripts/clock_report.tcl
-# Settings from the environment: CLOCK_DB (default: the newest of 6_final.odb,
-# 5_route.odb and 4_cts.odb), CLOCK_SDC (default: constraints/func.sdc) and
-# CLOCK_OUT (default: build/own_checks/clock_report).
+# Settings from the environment: CLOCK_DB (default: the ECO's 6_final.odb,
+# else the newest of 6_final.odb, 5_route.odb and 4_cts.odb), CLOCK_SDC
+# (default: constraints/func.sdc) and CLOCK_OUT (default:
+# build/own_checks/clock_report).
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results $root/build/flow/results/asap7/fluting_dfe/base
@@ -37,12 +38,12 @@ proc stamp {path} {
 }
 
 proc newest_database {results} {
-    foreach stage {6_final 5_route 4_cts} {
-        if {[file isfile $results/$stage.odb]} {
-            return $results/$stage.odb
+    foreach path [list $results/../eco/6_final.odb $results/6_final.odb $results/5_route.odb $results/4_cts.odb] {
+        if {[file isfile $path]} {
+            return [file normalize $path]
         }
     }
-    error "no database after clock tree synthesis in $results"
+    error "no database after clock tree synthesis in $results or the ECO's folder"
 }
 
 # Register clock latencies and pin slews
