@@ -117,3 +117,10 @@ max = 960
 [[goal]]
 figure = "bench_dropped_samples"
 max = 0
+
+# Outline at the starting utilization of 46% and 1.6:1, fixed at RTL freeze:
+# 12,096 um2 of synthesized cells and 6,131 um2 of macros give a core of
+# 250.56 x 157.68 um inside a die of 254.88 x 162.00 um (41,290.6 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 41291
