@@ -38,7 +38,7 @@ synth:
 
 floorplan: synth
 	$(STAGE) floorplan --result $(RESULTS)/2_floorplan.odb --after $(RESULTS)/1_synth.odb.sha256 \
-	    --inputs flow/config.mk flow/layout.mk flow/floorplan.py flow/scan_insert.tcl flow/pdn.tcl \
+	    --inputs flow/config.mk flow/layout.mk flow/floorplan.py flow/pin_plan.py flow/scan_insert.tcl flow/pdn.tcl \
 	    -- python3 flow/floorplan.py --config flow/config.mk flow/layout.mk --stat $(REPORTS)/synth_stat.txt \
 	        --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(WORK)/floorplan \
 	    -- $(ORFS) do-floorplan
@@ -132,8 +132,14 @@ xcheck:
 cell-share:
 	$(PINNED) python3 scripts/cell_share.py $(FINAL)/6_final.odb
 
-clock-report:
-	CLOCK_DB=$(FINAL)/6_final.odb CLOCK_SDC=constraints/func.sdc \
+# Insertion delay, skew and clock slews on sign-off's extracted parasitics,
+# one session for each mode and corner, held to the tree's budgets
+CLOCK_CHECKS := $(foreach mode,func shift,$(foreach corner,SS TT FF,clock-report-$(mode)-$(corner)))
+clock-report: $(CLOCK_CHECKS)
+
+clock-report-%:
+	CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)) CLOCK_DB=$(FINAL)/6_final.odb \
+	    CLOCK_SPEF=build/signoff/fluting_dfe/parasitics/$(word 2,$(subst -, ,$*)).spef \
 	    timeout 1800 $(PINNED) openroad -no_init -threads 4 -exit scripts/clock_report.tcl
 
 # The floorplan targets again on the routed design: utilization, keep-outs,

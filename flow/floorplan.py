@@ -6,6 +6,8 @@ import math
 import pathlib
 import re
 
+import pin_plan
+
 
 def read_settings(paths):
     settings = {}
@@ -48,32 +50,25 @@ def main():
 
     settings = read_settings(args.config)
     top = settings["DESIGN_NAME"]
-    utilization = float(settings["FLOORPLAN_UTILIZATION"]) / 100
-    aspect = float(settings["FLOORPLAN_ASPECT"])
-    margin = float(settings["CORE_MARGIN"])
-    grid = float(settings["FLOORPLAN_GRID"])
+    utilization = float(settings["FLOORPLAN_UTILIZATION"])
     channel = float(settings["BANK_CHANNEL"])
     clearance = float(settings["MACRO_CLEARANCE"])
     band_width = float(settings["M7_BAND_WIDTH"])
     band_pitch = float(settings["M7_BAND_PITCH"])
 
-    # Outline from the synthesized area
+    # Check the fixed outline against this synthesis
+    die_width, die_height = (float(value) for value in settings["DIE_AREA"].split()[2:])
+    left, bottom, right, top_edge = (float(value) for value in settings["CORE_AREA"].split())
+    width, height = right - left, top_edge - bottom
     area = synthesized_area(args.stat, top)
-    width = snap(math.sqrt(area / utilization * aspect), grid)
-    height = snap(area / utilization / width, grid)
-    die_width, die_height = width + 2 * margin, height + 2 * margin
-    left, bottom, right, top_edge = margin, margin, margin + width, margin + height
-    print(f"floorplan: {area:.0f} um2 of cells and macros, core {number(width)} x {number(height)} um, "
-          f"utilization {100 * area / (width * height):.1f}%, aspect {width / height:.2f}")
+    starting = 100 * area / (width * height)
+    print(f"floorplan: {area:.0f} um2 of cells and macros in a core of {number(width)} x {number(height)} um, "
+          f"utilization {starting:.1f}%, aspect {width / height:.2f}")
+    if abs(starting - utilization) > 1:
+        raise SystemExit(f"floorplan: starting utilization {starting:.1f}% is more than one point from {utilization:g}%")
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    (out / "outline.tcl").write_text(
-        "# Fluting-DFE outline\n"
-        f"# {area:.0f} um2 of cells and macros at {100 * utilization:g}% utilization and {aspect:g}:1\n"
-        f'set ::env(DIE_AREA) "0 0 {number(die_width)} {number(die_height)}"\n'
-        f'set ::env(CORE_AREA) "{number(left)} {number(bottom)} {number(right)} {number(top_edge)}"\n')
-    print(f"floorplan: wrote {out / 'outline.tcl'}")
 
     # Macro sites
     bank_width, bank_height = macro_size(args.lef_dir, "fakeram_256x64")
@@ -160,21 +155,16 @@ def main():
     (out / "macros.tcl").write_text("\n".join(lines))
     print(f"floorplan: wrote {out / 'macros.tcl'} ({rows} macros a bank column)")
 
-    (out / "pins.tcl").write_text(
-        "# Fluting-DFE pin edges\n"
-        "\n"
-        "# Converter on the west edge\n"
-        "set_io_pin_constraint -region left:* -pin_names [get_ports adc_*]\n"
-        "\n"
-        "# Output and switch handshake on the east edge\n"
-        "set_io_pin_constraint -region right:* -pin_names [get_ports {out_* sw_*}]\n"
-        "\n"
-        "# Register port and scan on the north edge\n"
-        "set_io_pin_constraint -region top:* -pin_names [get_ports {reg_* scan_*}]\n"
-        "\n"
-        "# Core clock and reset on the south edge\n"
-        "set_io_pin_constraint -region bottom:* -pin_names [get_ports {clk rst_n}]\n")
-    print(f"floorplan: wrote {out / 'pins.tcl'}")
+    # Pin plan
+    pins = pin_plan.plan((die_width, die_height))
+    lines = ["# Fluting-DFE pin placement, written by flow/floorplan.py from flow/pin_plan.py", ""]
+    for name, edge, layer, box in pins:
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        size = (box[2] - box[0], box[3] - box[1])
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{number(centre[0])} {number(centre[1])}}} "
+                     f"-pin_size {{{number(size[0])} {number(size[1])}}}")
+    (out / "pins.tcl").write_text("\n".join(lines) + "\n")
+    print(f"floorplan: wrote {out / 'pins.tcl'} ({len(pins)} pins)")
 
 
 if __name__ == "__main__":

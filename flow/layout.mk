@@ -1,22 +1,33 @@
 # Fluting-DFE layout settings, from the floorplan on
 
-# Floorplan
+# Outline
+# Fixed at RTL freeze from the first full synthesis: 12,096 um2 of cells and
+# 6,131 um2 of macros at a starting utilization of 46% and 1.6:1 give a core
+# of 250.56 x 157.68 um (on the 2.16 um grid of ten cell rows), and a margin
+# of 2.16 um gives the die of 254.88 x 162.00 um. Each synthesis is checked
+# against the utilization, within one point.
+export DIE_AREA = 0 0 254.88 162
+export CORE_AREA = 2.16 2.16 252.72 159.84
 export FLOORPLAN_UTILIZATION = 46
 export FLOORPLAN_ASPECT = 1.6
-export CORE_MARGIN = 2.16
-export FLOORPLAN_GRID = 2.16
+
+# Floorplan
 export BANK_CHANNEL = 20
 export MACRO_CLEARANCE = 14
 export CONTEXT_RAM_X = 0.55
 export PARAM_RAM_X = 0.70
 export M7_BAND_WIDTH = 4
 export M7_BAND_PITCH = 12
-export PRE_FLOORPLAN_TCL = $(FLOORPLAN_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Pins
+# Every pin stands at its place in the pin plan from the floorplan on, so
+# the I/O placer has nothing left to place.
+export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pins.tcl
 
 # Placement
 export PLACE_DENSITY = 0.58
@@ -28,9 +39,6 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS_FILE = $(WORK_HOME)/scan/chains.txt
 export SCAN_CHAINS_CTS_FILE = $(WORK_HOME)/scan/chains_cts.txt
-export IO_PLACER_H = M6
-export IO_PLACER_V = M5
-export PRE_IO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/pins.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_prepare.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 
@@ -53,3 +61,9 @@ export SLEW_MARGIN = 20
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree budgets
+export CLOCK_INSERTION_SS = 400
+export CLOCK_SKEW_SS = 80
+export CLOCK_INSERTION_FF = 250
+export CLOCK_SKEW_FF = 50

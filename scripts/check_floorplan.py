@@ -10,6 +10,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "flow"))
+import pin_plan  # noqa: E402
+
 UTILIZATION = 46
 ASPECT = 1.6
 CLEARANCE = 14
@@ -18,15 +21,6 @@ BAND_WIDTH = 4
 BAND_PITCH = 12
 TOP_LAYER = "M7"
 CHAINS = {index: "clk" for index in range(8)} | {8: "reg_clk"}
-EDGES = (
-    ("adc_*", "west"),
-    ("out_*", "east"),
-    ("sw_*", "east"),
-    ("reg_*", "north"),
-    ("scan_*", "north"),
-    ("clk", "south"),
-    ("rst_n", "south"),
-)
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 failures = []
@@ -77,17 +71,23 @@ def box_of(block, box):
     return [microns(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
 
 
-def check_outline(block, stat):
+def check_outline(block, stat, settings):
+    die = box_of(block, block.getDieArea())
     core = box_of(block, block.getCoreArea())
     width, height = core[2] - core[0], core[3] - core[1]
     problems = []
+    for name, box in (("DIE_AREA", die), ("CORE_AREA", core)):
+        fixed = [float(value) for value in settings.get(name, "").split()]
+        if len(fixed) != 4 or any(abs(have - want) > 0.0005 for have, want in zip(box, fixed)):
+            problems.append(f"{name} is {' '.join(f'{value:g}' for value in box)} in the layout, "
+                            f"{settings.get(name, 'missing')} in the settings")
     match = re.search(r"Chip area for (?:top )?module '\\fluting_dfe': ([0-9.]+)", pathlib.Path(stat).read_text())
     if not match:
         problems.append(f"no synthesized area in {stat}")
     else:
         utilization = 100 * float(match[1]) / (width * height)
         print(f"check_floorplan: core {width:.2f} x {height:.2f} um, starting utilization {utilization:.1f}%")
-        if abs(utilization - UTILIZATION) > 1.5:
+        if abs(utilization - UTILIZATION) > 1:
             problems.append(f"starting utilization {utilization:.1f}%, the target is {UTILIZATION}%")
     if abs(width / height / ASPECT - 1) > 0.03:
         problems.append(f"aspect {width / height:.2f}, the target is {ASPECT}")
@@ -178,26 +178,31 @@ def check_orientation(macros, core):
 
 def check_pins(block):
     die = box_of(block, block.getDieArea())
+    planned = {name: (layer, box) for name, _, layer, box in pin_plan.plan((die[2], die[3]))}
     problems = []
-    placed = 0
+    found = set()
     for bterm in block.getBTerms():
         name = bterm.getName()
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
-        edge = next((side for pattern, side in EDGES if re.fullmatch(pattern.replace("*", ".*"), name.split("[")[0])), None)
-        for pin in bterm.getBPins():
-            for box in pin.getBoxes():
-                left, bottom, right, top = box_of(block, box)
-                found = {"west": left <= die[0] + 0.01, "east": right >= die[2] - 0.01,
-                         "south": bottom <= die[1] + 0.01, "north": top >= die[3] - 0.01}
-                placed += 1
-                if edge is None or not found[edge]:
-                    problems.append(f"{name} is not on the {edge} edge")
-                if LAYERS.index(box.getTechLayer().getName()) > LAYERS.index(TOP_LAYER):
-                    problems.append(f"{name} is on {box.getTechLayer().getName()}, above {TOP_LAYER}")
-    if not placed:
-        problems.append("no pin is placed")
-    verdict("pin edges", problems)
+        found.add(name)
+        if name not in planned:
+            problems.append(f"{name} is not in the pin plan")
+            continue
+        layer, want = planned[name]
+        shapes = [(box.getTechLayer().getName(), box_of(block, box)) for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if not shapes:
+            problems.append(f"{name} is not placed")
+        for shape_layer, box in shapes:
+            if shape_layer != layer or any(abs(have - plan) > 0.0005 for have, plan in zip(box, want)):
+                problems.append(f"{name} is on {shape_layer} at {' '.join(f'{value:.3f}' for value in box)}, "
+                                f"the plan puts it on {layer} at {' '.join(f'{value:.3f}' for value in want)}")
+        if len(shapes) > 1:
+            problems.append(f"{name} has {len(shapes)} shapes, the plan gives one")
+    for name in sorted(set(planned) - found):
+        problems.append(f"{name} of the pin plan is not a port of the design")
+    print(f"check_floorplan: {len(found)} signal pins against {len(planned)} in the pin plan")
+    verdict("pin plan", problems)
 
 
 def check_bands(block):
@@ -355,11 +360,12 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain order written by the flow")
     args = parser.parse_args()
 
-    check_settings(read_settings(args.config))
+    settings = read_settings(args.config)
+    check_settings(settings)
     db = odb.dbDatabase.create()
     odb.read_db(db, args.db)
     block = db.getChip().getBlock()
-    core = check_outline(block, args.stat)
+    core = check_outline(block, args.stat, settings)
     macros = check_macros(block, core)
     check_orientation(macros, core)
     check_pins(block)
