@@ -57,7 +57,7 @@ cts: place
 # fixed count of its own so that its result repeats.
 route: cts
 	$(STAGE) route --result $(RESULTS)/5_route.odb --after $(RESULTS)/4_cts.odb.sha256 \
-	    --inputs flow/config.mk flow/layout.mk \
+	    --inputs flow/config.mk flow/layout.mk flow/global_route_prepare.tcl flow/global_route_finish.tcl \
 	    -- $(ORFS) do-5_1_grt \
 	    -- taskset -c $(ROUTE_CPUS) $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -69,7 +69,7 @@ finish: route
 
 eco: finish
 	$(STAGE) eco --result $(ECO_RESULTS)/6_final.gds --after $(RESULTS)/6_final.gds.sha256 \
-	    --inputs flow/config.mk flow/layout.mk flow/eco.tcl flow/clock_common.tcl constraints/func.sdc \
+	    --inputs flow/config.mk flow/layout.mk flow/eco.tcl constraints/func.sdc \
 	    -- mkdir -p $(ECO_RESULTS) \
 	    -- $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_RESULTS=$(ECO_RESULTS) \
 	    -- $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
@@ -97,14 +97,21 @@ place-report:
 # The reference model's tests, the bench with coverage and mutants, the
 # flow through placement with its checks, and the early sign-off run on the
 # placed database.
-.PHONY: test test-model test-function test-early
-test: test-model test-function test-early
+.PHONY: test test-model test-function test-formal test-early
+test: test-model test-function test-formal test-early
 
 test-model:
 	python3 -m pytest -q model
 
 test-function:
 	signoff run signoff/fluting_dfe.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+# The bank schedule proof behind the drop logic (specification, Mutation
+# analysis)
+test-formal:
+	rm -rf build/formal/bank_schedule
+	mkdir -p build/formal
+	sby -f -d build/formal/bank_schedule tests/formal/bank_schedule.sby
 
 test-early: ci-place
 	signoff run signoff/fluting_dfe.toml --early build/flow/results/asap7/fluting_dfe/base/3_place.odb --out build/ci/early

@@ -471,3 +471,94 @@ The RTL is frozen at commit 3f83da2, the last to change it, which moved the
 adder-tree level functions into ``dfe_pkg``. The layout of run 9
 is synthesized from it, and a later change to the RTL starts the flow again
 from synthesis.
+
+Mutation analysis
+-----------------
+
+The mutants check of the sign-off run of run 9 caught 28 of the 30 mutants
+drawn over all modules and 17 of the 20 in control logic. It left five
+survivors, and none of them can be caught at the ports. Four change
+nothing there, and the fifth shows only after a dropped beat, which the
+bank schedule proof below rules out.
+
+====== ============================================================== ==============================
+Mutant Change                                                         Outcome
+====== ============================================================== ==============================
+7      DC removal, bit 4 of the difference stuck at 0 in the compare  equivalent
+       with -2,048
+23     buffer, the contiguity flag of every bank written to bank 0's  unreachable, bank schedule
+       entry                                                          proof
+94     stage 4, ``p1_valid`` stuck at 0 in the clock-gate enable      equivalent
+99     scheduler, the change start pulse resets to 1                  equivalent
+106    buffer, the release term inverted in bank 1's move to filling  equivalent, with the bank
+                                                                      schedule proof
+====== ============================================================== ==============================
+
+Bank schedule proof
+  ``tests/formal/bank_schedule.sby`` connects the buffer, the scheduler and
+  the registers as the top level does. The converter, switch and register
+  access inputs and the core reset are free in every cycle, and so is the
+  SRAM read data. SymbiYosys proves by induction, with the smtbmc engine,
+  that the ``overrun`` flag and the drop counter stay 0, that a bank is
+  never released in a cycle in which the packer writes it, that the
+  packer's gap flag is set only from a core reset to the first stored beat
+  (which goes to bank 0), and that LISTEN_SET never holds four slots. The
+  induction rests on the read budget of a bank. When a bank of at most
+  three slots is released, the other bank holds at most 883 of its 1,024
+  beats. Run it from the repository root with
+  ``sby -f -d build/formal/bank_schedule tests/formal/bank_schedule.sby``.
+  It passes with ``DONE (PASS, rc=0)`` and fails when LISTEN_SET accepts
+  four slots or when a change takes 130 cycles.
+
+Why the drop logic stays
+  By the proof, the drop counter, the ``overrun`` flag and the contiguity
+  flags never act, and no bench run can reach them. The modem cannot stall
+  the output, no register setting gives a fourth slot, and the bench does
+  not reach inside the design. The logic stays because the Fluting-DFE
+  interface document (Converter input) defines DROPPED, ``overrun`` and the
+  restart from zero state after a drop, and because it makes a lost beat
+  visible if a later change of the schedule takes a bank past 1,024 cycles.
+
+Mutant 7
+  ``difference < -2048`` on the 13-bit difference is true exactly when bit
+  12 is 1 and bit 11 is 0. Bit 4 held at 0 changes neither, so the
+  saturation is the same for all 8,192 differences, which were checked one
+  by one.
+
+Mutant 23
+  The mutant writes the contiguity flag of every bank into bank 0's entry,
+  so bank 1's flag is never written and keeps its power-up value. Without a
+  drop the gap flag is 0 at the first beat of every bank except the first
+  after a reset, which is bank 0, so the design writes 1 into bank 1's flag
+  each time. The mutant runs start from all ones, so the stale flag reads 1
+  as well. Only a drop would make the two differ, and the proof excludes
+  it. From a start of zeros the mutant fails the workload run at the first
+  block of bank 1.
+
+Mutant 94
+  Stage 4's data clock gate opens on an input sample, on ``busy`` or on a
+  context load. ``p1_valid`` is high in the cycle after an odd sample, when
+  the tree forms the Q sum. Stage 4 receives the 256 samples of a block in
+  256 consecutive cycles, because a bank read is 256 consecutive rows and
+  stages 1 to 3 have fixed latencies. In that cycle the next sample is
+  therefore at the input, or the block has ended and ``p2_valid`` is high
+  from the odd sample two cycles before. The gate is open whenever
+  ``p1_valid`` is high, so no register sees the missing term.
+
+Mutant 99
+  With the change start pulse reset to 1, the context sequencer starts one
+  change in the first cycle after a core reset, with its save and restore
+  flags at their reset value of 0. Such a change issues no memory access
+  and no load. It only refreshes the two bus registers that carry the old
+  slot's phase and east stage word to a save, and every saving change loads
+  them again before it writes. The extra change ends within 38 cycles of
+  the reset, and the first real change starts at the first bank boundary,
+  1,024 beats later at the earliest.
+
+Mutant 106
+  The mutant keeps bank 1 free while it fills, instead of moving it to
+  filling with its first stored beat. It moves bank 1 to filling only in a
+  cycle that releases bank 1 while the packer writes it. Free and filling
+  are only ever tested together (the packer stores into a bank in either
+  state) and lead to the same next states, so only that cycle could make a
+  difference, and the proof shows that it never occurs.
