@@ -18,7 +18,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-source [file join $::env(FLOW_SCRIPTS) clock_common.tcl]
 
 # Time the routed wires at both corners, from the parasitics that the
 # final report extracted from the same wires. Extracting here instead would
@@ -37,30 +36,73 @@ proc footprints {block} {
     return $found
 }
 
-# The twin of a cell at another threshold voltage, or NULL
-proc twin {inst flavour} {
+# The twin of a cell so many threshold-voltage steps faster (negative:
+# slower), at most the fastest or slowest, or NULL where there is none
+proc twin {inst steps} {
+    set flavours {R L SL}
     set name [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_(SL|L|R)$} $name "_ASAP7_75t_$flavour" other] || $other eq $name} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem now]} {
+        return NULL
+    }
+    set index [expr {min(max([lsearch $flavours $now] + $steps, 0), [llength $flavours] - 1)}]
+    set other $stem[lindex $flavours $index]
+    if {$other eq $name} {
         return NULL
     }
     return [[ord::get_db] findMaster $other]
-}
-
-proc flavour {inst} {
-    regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> found
-    return $found
 }
 
 proc ps {value} {
     return [format %.1f $value]
 }
 
+# Worst slack of one side at one corner, from the timer's path ends
+proc path_slack {side corner} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc slacks {} {
+    set found {}
+    foreach corner $::env(CORNERS) {
+        foreach side {max min} {
+            dict set found "$corner $side" [path_slack $side $corner]
+        }
+    }
+    return $found
+}
+
+# Read the worst slacks incrementally and again after a full update, and
+# stop on a gap of over 1 ps, since the guards read the incremental timer.
+# The timer's cached worst slack (sta::worst_slack_cmd) read -1358.5 ps on
+# run 9 after swaps between pin slack queries, where path ends and a full
+# update read +10.4 ps.
 proc summary {when} {
-    puts "eco: $when: setup [ps [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [ps [expr {[sta::worst_slack_cmd min] * 1e12}]] ps, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+    set incremental [slacks]
+    sta::delays_invalid
+    set full [slacks]
+    set line {}
+    dict for {key slack} $full {
+        lassign $key corner side
+        set before [dict get $incremental $key]
+        if {$slack eq "" || $before eq ""} {
+            error "eco: $when: no $side path at the $corner corner"
+        }
+        if {abs($before - $slack) > 1.0} {
+            error "eco: $when: $corner [dict get {max setup min hold} $side] read [ps $before] ps incrementally and [ps $slack] ps from a full update"
+        }
+        lappend line "$corner [dict get {max setup min hold} $side] [ps $slack] ps"
+    }
+    puts "eco: $when: [join $line {, }], [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
 set before [footprints $block]
-set swaps 0
 summary "routed design"
 
 # Swap cells along the worst paths of one side until each path has its
@@ -104,12 +146,7 @@ proc swap_along {side margin other guard} {
             if {![llength $kept] || [tcl::mathfunc::min {*}$kept] < $guard} {
                 continue
             }
-            set now [flavour $inst]
-            if {$side eq "max"} {
-                set master [twin $inst [expr {$now eq "R" ? "L" : "SL"}]]
-            } else {
-                set master [twin $inst [expr {$now eq "SL" ? "L" : "R"}]]
-            }
+            set master [twin $inst [dict get {max 1 min -1} $side]]
             if {$master eq "NULL"} {
                 continue
             }
@@ -124,46 +161,66 @@ proc swap_along {side margin other guard} {
 
 # Setup: paths under 10 ps of slack at SS take faster twins, where hold
 # keeps 15 ps
-incr swaps [swap_along max 10 min 15]
+set setup_swaps [swap_along max 10 min 15]
 summary "after setup swaps"
 
-# Slew: a net whose loads see a slower edge than Liberty's 320 ps, less 5%,
-# gets the fastest twin of its driver
-set limit [expr {320 * 0.95}]
+# Slew: a pin within 5% of its slew limit at either corner gets the fastest
+# twin of its net's driver. The timer's own check gives each pin's limit,
+# and lists pins in order of slack.
+set rows 1000
+sta::redirect_string_begin
+report_check_types -max_slew -max_count $rows -no_line_splits
+set slew_report [sta::redirect_string_end]
 set slow_nets {}
-foreach net [get_nets -hierarchical *] {
-    set worst 0.0
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        foreach corner $::env(CORNERS) {
-            set worst [expr {max($worst, [pin_slew $pin $corner])}]
-        }
+set listed 0
+foreach line [split $slew_report \n] {
+    if {[regexp {^(|max slew|Pin +Limit +Slew +Slack|-+)$} $line]} {
+        continue
     }
-    if {$worst > $limit} {
-        lappend slow_nets [list $net $worst]
+    if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$} $line -> name limit slew slack]} {
+        error "eco: unparsed line in the slew check: $line"
+    }
+    incr listed
+    if {$slack >= 0.05 * $limit} {
+        break
+    }
+    if {$listed == $rows} {
+        error "eco: the slew check's first $rows pins are all within 5% of their limits"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        error "eco: the slew check names $name, which is no pin"
+    }
+    set net [get_nets -of_objects $pin]
+    if {![dict exists $slow_nets $net]} {
+        dict set slow_nets $net $slew
     }
 }
-foreach entry $slow_nets {
-    lassign $entry net worst
+if {!$listed} {
+    error "eco: the slew check listed no pin"
+}
+set slew_swaps 0
+dict for {net worst} $slow_nets {
     set drivers [get_pins -of_objects $net -filter "direction == output"]
     if {[llength $drivers] != 1} {
         puts "eco: net [get_full_name $net] at [ps $worst] ps has no single driving pin, left"
         continue
     }
     set inst [sta::sta_to_db_inst [[lindex $drivers 0] instance]]
-    set master [twin $inst SL]
+    set master [twin $inst 2]
     if {$master eq "NULL"} {
         puts "eco: net [get_full_name $net] at [ps $worst] ps, driver [$inst getName] has no faster twin, left"
         continue
     }
     puts "eco: net [get_full_name $net] at [ps $worst] ps, driver [$inst getName] [[$inst getMaster] getName] -> [$master getName]"
     $inst swapMaster $master
-    incr swaps
+    incr slew_swaps
 }
 summary "after slew swaps"
 
 # Hold: paths under 5 ps of slack at FF take slower twins, where setup
 # keeps 25 ps
-incr swaps [swap_along min 5 max 25]
+set hold_swaps [swap_along min 5 max 25]
 summary "after hold swaps"
 
 # No cell may move, change size, appear or go: the wires stay as routed
@@ -176,7 +233,8 @@ dict for {name shape} $after {
         error "eco: $name changed its footprint or place"
     }
 }
-puts "eco: [llength [dict keys $after]] cells in place, $swaps threshold-voltage swaps"
+puts "eco: [llength [dict keys $after]] cells in place"
+puts "eco: swaps by kind: setup $setup_swaps, slew $slew_swaps, hold $hold_swaps, total [expr {$setup_swaps + $slew_swaps + $hold_swaps}]"
 report_check_types -max_slew -max_capacitance -violators
 
 write_db [file join $::env(ECO_RESULTS) 6_1_fill.odb]
