@@ -45,6 +45,7 @@ proc free_leaves {block} {
 
 # Hang each SRAM clock pin on the nearest free leaf of its clock
 set leaves [free_leaves $block]
+set ::sram_clock_buffers {}
 foreach entry $::sram_clock_pins {
     lassign $entry inst clock
     set pin [$inst findITerm clk]
@@ -65,8 +66,31 @@ foreach entry $::sram_clock_pins {
     if {$best eq ""} {
         error "no free leaf of $clock for [$inst getName]"
     }
-    $pin connect [lindex $best 1]
-    puts "cts: [$inst getName] clocked from [[lindex $best 1] getName], [format %.1f [ord::dbu_to_microns [lindex $best 0]]] um away"
+
+    # Drive the pin from a buffer of its own beside the leaf buffer
+    # Hung on the leaf itself, the macro pin was its far load and slowed the
+    # whole leaf: on run 9's placement the context memory's leaf read 44.7 ps
+    # at SS, and 18.8 ps with the pin on a buffer of its own. The buffer
+    # shares the leaf buffer's input net, so the pin stays within about 10 ps
+    # of the leaf's registers.
+    set leaf_net [lindex $best 1]
+    set leaf_buffer NULL
+    foreach term [$leaf_net getITerms] {
+        if {[$term isOutputSignal]} {
+            set leaf_buffer [$term getInst]
+        }
+    }
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clkbuf_[llength $::sram_clock_buffers]]
+    set net [odb::dbNet_create $block sram_clknet_[llength $::sram_clock_buffers]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend ::sram_clock_buffers $buffer
+    puts "cts: [$inst getName] clocked from [$buffer getName] beside [$leaf_buffer getName], [format %.1f [ord::dbu_to_microns [lindex $best 0]]] um away"
 }
 
 # Order each scan chain leaf by leaf
@@ -252,6 +276,127 @@ source $::env(FUNC_SDC)
 # behind its gate.
 source [file join $::env(FLOW_SCRIPTS) clock_common.tcl]
 
+# Bypass the tree builder's surplus delay buffers
+# Latency balancing put 0 to 10 delay buffers (about 25 ps each at SS) on
+# the branches, and in run 9 the branches' mean arrivals at SS then spread
+# from 428 ps behind the nested clock gates to 520 ps, 113 ps of skew. The
+# latest delay buffer goes while every leaf below it stays at or above the
+# first percentile of the register arrivals at SS. One clock pin stands for
+# each leaf, and each round of bypasses counts 25 ps a buffer before the
+# timer reads the tree again, because reading it after every buffer took
+# 40 s a buffer.
+proc term_pin {term} {
+    return [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+}
+
+proc sinks_below {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$current eq "NULL"} {
+            continue
+        }
+        foreach term [$current getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                if {[[$term getMTerm] getName] eq "CLK"} {
+                    lappend pending [[$inst findITerm GCLK] getNet]
+                }
+            } elseif {[[$term getMTerm] getName] in {CLK clk}} {
+                lappend found $term
+            }
+        }
+    }
+    return $found
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set times {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set time [clock_arrival $pin clk slow]
+    if {$time ne ""} {
+        lappend times $time
+    }
+}
+set times [lsort -real $times]
+set floor [lindex $times [expr {[llength $times] / 100}]]
+set bypassed 0
+set below {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+        set sampled {}
+        foreach term [sinks_below [[$inst findITerm Y] getNet]] {
+            if {![dict exists $sampled [$term getNet]]} {
+                dict set sampled [$term getNet] [term_pin $term]
+            }
+        }
+        dict set below $inst [dict values $sampled]
+    }
+}
+while 1 {
+    set known {}
+    set round 0
+    while 1 {
+        set best ""
+        dict for {inst pins} $below {
+            set earliest ""
+            foreach pin $pins {
+                if {![dict exists $known $pin]} {
+                    dict set known $pin [clock_arrival $pin clk slow]
+                }
+                set time [dict get $known $pin]
+                if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+                    set earliest $time
+                }
+            }
+            if {$earliest eq "" || $earliest - 25 < $floor} {
+                continue
+            }
+            if {$best eq "" || $earliest > [lindex $best 1]} {
+                set best [list $inst $earliest]
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        set inst [lindex $best 0]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach term [$output getITerms] {
+            if {[$term getInst] ne $inst} {
+                $term disconnect
+                $term connect $input
+            }
+        }
+        puts [format "cts: delay buffer %s bypassed, earliest clock pin below it at %.1f ps at SS" [$inst getName] [lindex $best 1]]
+        foreach pin [dict get $below $inst] {
+            if {[dict get $known $pin] ne ""} {
+                dict set known $pin [expr {[dict get $known $pin] - 25}]
+            }
+        }
+        set below [dict remove $below $inst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr bypassed
+        incr round
+    }
+    if {!$round} {
+        break
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+puts [format "cts: %d delay buffers bypassed above a floor of %.1f ps at SS" $bypassed $floor]
+
 proc port_registers {block} {
     set inputs {}
     foreach port [all_inputs] {
@@ -302,10 +447,6 @@ puts [format "cts: clk arrives at %d register clock pins at a mean of %.1f ps at
 # Candidate nets: each free leaf of clk, with the arrival at one of its loads
 # and the place of its driver. The nets above the leaves drive the large leaf
 # buffers over long wires, and a register there would see their slow edges.
-proc term_pin {term} {
-    return [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-}
-
 set candidates {}
 dict for {name leaf} [free_leaves $block] {
     lassign $leaf port net x y
@@ -349,6 +490,9 @@ foreach inst [port_registers $block] {
         if {[dict exists $taken $other] && [dict get $taken $other] >= 10} {
             continue
         }
+        if {[llength [$other getITerms]] > 24} {
+            continue
+        }
         if {$best eq "" || abs($other_time - $mean) < abs([lindex $best 1] - $mean)} {
             set best [list $other $other_time]
         }
@@ -371,11 +515,12 @@ puts "cts: $moved port registers moved nearer the mean, $kept without a nearer n
 # Keep the edges sharp on the leaves that took registers
 # A register moved up to 60 um from its new leaf's driver, or a leaf loaded
 # with ten more, can see a clock edge slower than sign-off's limit of 60 ps
-# at the typical corner (run 8: 15 pins at up to 70 ps). The placement
-# estimate at SS read within 1.5 ps of sign-off's routed figure at TT on
-# those pins, so each leaf that took registers is read at SS, and while any
-# of its register clock pins is over 45 ps, the moved register farthest from
-# its driver goes back to its own leaf.
+# at the typical corner (run 8: 15 pins at up to 70 ps). On the leaves that
+# took registers in run 9, sign-off's routed slew at TT exceeded the
+# placement estimate at SS by up to 9.2 ps (leaf 95, 28 loads), so each such
+# leaf is read at SS, and while any of its register clock pins is over 42 ps,
+# the moved register farthest from its driver goes back to its own leaf.
+# That leaves 54 ps at TT with 2.8 ps to spare.
 proc leaf_slew {net} {
     set worst 0.0
     foreach term [$net getITerms] {
@@ -401,7 +546,7 @@ set returned 0
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 dict for {leaf count} $taken {
-    while {[set slew [leaf_slew $leaf]] > 45} {
+    while {[set slew [leaf_slew $leaf]] > 42} {
         set farthest ""
         dict for {inst move} $moves {
             lassign $move home onto
@@ -430,6 +575,112 @@ dict for {leaf count} $taken {
     }
 }
 puts "cts: [dict size $moves] port registers stay moved, $returned returned for clock slew"
+
+# Move far clock pins to a nearer leaf of the same branch
+# The placement estimate misses the routed slew most where a clock pin lies
+# far from its leaf buffer (run 9: up to 3.7 ps under 10 um, 11.2 ps at 30
+# to 40 um, 22.8 ps at 40 to 50 um). A register more than 40 um from its leaf
+# buffer moves to the nearest leaf behind the same clock gate or port whose
+# buffer is within 20 um of it, has at most 24 loads and arrives within
+# 20 ps at SS. Port registers moved above stay where they are.
+proc leaf_root {net} {
+    set trace $net
+    while {$trace ne "NULL"} {
+        if {[llength [$trace getBTerms]]} {
+            return [[lindex [$trace getBTerms] 0] getName]
+        }
+        set source NULL
+        foreach term [$trace getITerms] {
+            if {[$term isOutputSignal]} {
+                set source [$term getInst]
+            }
+        }
+        if {$source eq "NULL"} {
+            return ""
+        }
+        if {[string match ICG* [[$source getMaster] getName]]} {
+            return [$source getName]
+        }
+        set trace [[$source findITerm A] getNet]
+    }
+    return ""
+}
+
+proc leaf_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return NULL
+}
+
+proc leaf_time {net} {
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK"} {
+            return [clock_arrival [term_pin $term] clk slow]
+        }
+    }
+    return ""
+}
+
+set branches {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [leaf_driver $net] eq "NULL"} {
+        continue
+    }
+    set registers 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK"} {
+            incr registers
+        }
+    }
+    if {$registers} {
+        dict lappend branches [leaf_root $net] $net
+    }
+}
+set rehomed 0
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [dict exists $moves $inst] || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [$clock getNet]
+    set driver [leaf_driver $net]
+    if {$driver eq "NULL" || ![dict exists $branches [leaf_root $net]] || [driver_distance $net $inst] <= [ord::microns_to_dbu 40]} {
+        continue
+    }
+    set time [clock_arrival [term_pin $clock] clk slow]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach other [dict get $branches [leaf_root $net]] {
+        if {$other eq $net || [llength [$other getITerms]] > 24} {
+            continue
+        }
+        lassign [[leaf_driver $other] getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance > [ord::microns_to_dbu 20]} {
+            continue
+        }
+        set other_time [leaf_time $other]
+        if {$time ne "" && $other_time ne "" && abs($other_time - $time) > 20} {
+            continue
+        }
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $other]
+        }
+    }
+    if {$best eq ""} {
+        puts [format "cts: %s is %.1f um from its leaf buffer with no nearer leaf of its branch" [$inst getName] [ord::dbu_to_microns [driver_distance $net $inst]]]
+        continue
+    }
+    $clock disconnect
+    $clock connect [lindex $best 1]
+    incr rehomed
+    puts [format "cts: %s moved from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$net getName] \
+        [ord::dbu_to_microns [driver_distance $net $inst]] [[lindex $best 1] getName] [ord::dbu_to_microns [lindex $best 0]]]
+}
+puts "cts: $rehomed far clock pins moved to a nearer leaf of their branch"
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners

@@ -15,5 +15,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "cts: took [llength $::sram_clock_pins] SRAM clock pins off the clock nets"
 
 # Estimate clock wires on M5, the tree's main layer
-# The platform's clock estimate is 2.7 times M5's resistance.
+# The platform's clock estimate is 2.7 times M5's resistance. Against run
+# 9's extracted layout this estimate reads clock arrivals 40 ps late at SS
+# and register clock-pin slews within 3.6 ps on 99% of the pins, although
+# the leaf nets are routed on M2 and M3. An M3 estimate read no closer.
 set_wire_rc -clock -layer M5

@@ -48,22 +48,36 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Sink clusters of at most 20 registers within 40 um. On run 9's placement
+# this took the tree's skew at SS from 106.7 to 93.7 ps on the placement
+# estimate, with 1,096 clock buffers in place of 1,159.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export HOLD_SLACK_MARGIN = 10
-# Routed wires cost setup: run 8 lost 23 ps from global route (+5.2 ps) to
-# the routed design (-18.3 ps), so repair aims 20 ps above zero.
-export SETUP_SLACK_MARGIN = 20
+# Routed wires cost setup. With the global-route estimate of
+# flow/global_route_prepare.tcl, run 9's worst 50 endpoints came out of
+# routing 10 ps below the estimate on average and 35 ps at worst, so repair
+# aims 30 ps above zero.
+export SETUP_SLACK_MARGIN = 30
 # Routed slews exceed the placement estimates: in run 8 a 58-load net in
 # filter stage 5 reached 366 ps against Liberty's 320 ps, so every repair
 # of slew aims 20% under the limit.
 export SLEW_MARGIN = 20
 
-# Routing layers
+# Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_finish.tcl
 
-# Clock tree budgets
-export CLOCK_INSERTION_SS = 400
-export CLOCK_SKEW_SS = 80
-export CLOCK_INSERTION_FF = 250
-export CLOCK_SKEW_FF = 50
+# Clock tree budgets, in ps, for clk at its register and SRAM clock pins on
+# the extracted layout (scripts/clock_report.tcl). The 5% derates cost a
+# path a tenth of the latency that launch and capture do not share, and the
+# timing budget allows 50 ps for it, so at most 500 ps below the first split
+# (about 50 ps from the port at SS). The FF bound scales by the cells' delay
+# ratio of about 0.65. Skew stays within a tenth of the period.
+export CLOCK_INSERTION_SS = 550
+export CLOCK_SKEW_SS = 100
+export CLOCK_INSERTION_FF = 360
+export CLOCK_SKEW_FF = 100

@@ -4,9 +4,11 @@
 import argparse
 import hashlib
 import pathlib
+import resource
 import shlex
 import subprocess
 import sys
+import time
 
 TOOLS = (["yosys", "-V"], ["openroad", "-version"])
 
@@ -57,6 +59,7 @@ def main():
         return
     print(f"stage {args.name}: inputs changed or no result, running", flush=True)
     stamp.unlink(missing_ok=True)
+    start = time.monotonic()
     for command in commands:
         done = subprocess.run(command)
         if done.returncode:
@@ -64,7 +67,14 @@ def main():
     if not result.exists():
         sys.exit(f"stage {args.name}: failed, {result} was not written")
     stamp.write_text(wanted + "\n")
-    print(f"stage {args.name}: done, input hash {wanted[:12]} kept in {stamp}")
+
+    # Record the wall time and the largest process's peak memory
+    elapsed = time.monotonic() - start
+    peak = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss / 1024 / 1024
+    line = f"{args.name} {elapsed:.0f} s {peak:.1f} GB {wanted[:12]}"
+    with open(result.parent / "stage_times.txt", "a") as record:
+        record.write(line + "\n")
+    print(f"stage {args.name}: done in {elapsed:.0f} s, peak memory {peak:.1f} GB, input hash {wanted[:12]} kept in {stamp}")
 
 
 if __name__ == "__main__":

@@ -1,16 +1,17 @@
 # Fluting-DFE clock tree report
 
-# Run: openroad -no_init -threads 4 -exit scripts/clock_report.tcl
-# Settings from the environment: CLOCK_DB (default: the ECO's 6_final.odb,
-# else the newest of 6_final.odb, 5_route.odb and 4_cts.odb), CLOCK_SDC
-# (default: constraints/func.sdc) and CLOCK_OUT (default:
-# build/own_checks/clock_report).
+# Run: openroad -no_init -threads 4 -exit scripts/clock_report.tcl, once for
+# each corner and mode, because with several corners in one session OpenSTA
+# mixes their clock latencies.
+# Settings from the environment: CLOCK_CORNER (SS, TT or FF), CLOCK_MODE
+# (func or shift), CLOCK_SDC (default: constraints/MODE.sdc), CLOCK_DB
+# (default: the ECO's 6_final.odb), CLOCK_SPEF (default: sign-off's extracted
+# parasitics of the corner) and CLOCK_OUT (default: build/own_checks/clock_report).
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set results $root/build/flow/results/asap7/fluting_dfe/base
+set results $root/build/flow/results/asap7/fluting_dfe/eco
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set clocks {clk reg_clk}
-set corners {slow SS fast FF}
 set macros {fakeram_256x64 fakeram7_64x256 fakeram7_128x64}
 set problems {}
 
@@ -37,13 +38,16 @@ proc stamp {path} {
     return "[file tail $path] ([clock format [file mtime $path] -format {%Y-%m-%d %H:%M:%S}])"
 }
 
-proc newest_database {results} {
-    foreach path [list $results/../eco/6_final.odb $results/6_final.odb $results/5_route.odb $results/4_cts.odb] {
-        if {[file isfile $path]} {
-            return [file normalize $path]
-        }
+# Budgets of the tree from the layout settings, in ps
+proc budget {name} {
+    global root
+    set handle [open $root/flow/layout.mk]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line "^export $name = (\\S+)\\s*$" $text -> value] || ![string is double -strict $value]} {
+        error "flow/layout.mk sets no $name"
     }
-    error "no database after clock tree synthesis in $results or the ECO's folder"
+    return $value
 }
 
 # Register clock latencies and pin slews
@@ -117,45 +121,47 @@ proc tree_pins {clock} {
 }
 
 proc run {} {
-    global root results platform clocks corners macros problems
+    global root results platform clocks macros problems
 
     # Input files
-    set database [existing [setting CLOCK_DB [newest_database $results]] database]
-    set sdc [existing [setting CLOCK_SDC $root/constraints/func.sdc] constraints]
+    set corner [setting CLOCK_CORNER ""]
+    if {$corner ni {SS TT FF}} {
+        error "CLOCK_CORNER is '$corner', not SS, TT or FF"
+    }
+    set mode [setting CLOCK_MODE func]
+    set database [existing [setting CLOCK_DB $results/6_final.odb] database]
+    set sdc [existing [setting CLOCK_SDC $root/constraints/$mode.sdc] constraints]
+    set spef [existing [setting CLOCK_SPEF $root/build/signoff/fluting_dfe/parasitics/$corner.spef] parasitics]
     set out [setting CLOCK_OUT $root/build/own_checks/clock_report]
     file mkdir $out
-    set report [open $out/clock_report.txt w]
+    set report [open $out/clock_$mode\_$corner.txt w]
     say "database [stamp $database]"
-    say "constraints [stamp $sdc]"
+    say "constraints [stamp $sdc], mode $mode"
+    say "parasitics [stamp $spef]"
 
-    # Corners and libraries
-    define_corners {*}[dict keys $corners]
+    # Libraries of the corner
+    define_corners $corner
     if {[file isfile $platform/liberty_suppressions.tcl]} {
         source $platform/liberty_suppressions.tcl
     }
     suppress_message STA 1111
     suppress_message STA 1140
-    dict for {corner tag} $corners {
-        set count 0
-        foreach flavour {L R SL} {
-            foreach group {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SEQ_%s_220123.lib SIMPLE_%s_211120.lib.gz} {
-                set file $platform/lib/NLDM/asap7sc7p5t_[format $group ${flavour}VT_${tag}_nldm]
-                read_liberty -corner $corner [existing $file library]
-                incr count
-            }
-        }
-        foreach macro $macros {
-            read_liberty -corner $corner [existing $platform/lib/NLDM/$macro.lib library]
+    set count 0
+    foreach flavour {L R SL} {
+        foreach group {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SEQ_%s_220123.lib SIMPLE_%s_211120.lib.gz} {
+            read_liberty [existing $platform/lib/NLDM/asap7sc7p5t_[format $group ${flavour}VT_${corner}_nldm] library]
             incr count
         }
-        say "corner $corner: $count libraries ($tag)"
     }
+    foreach macro $macros {
+        read_liberty [existing $platform/lib/NLDM/$macro.lib library]
+        incr count
+    }
+    say "corner $corner: $count libraries"
 
     # Layout, parasitics and constraints
     read_db $database
-    source [existing $platform/setRC.tcl "platform RC"]
-    estimate_parasitics -placement
-    say "parasitics estimated from placement with the platform's layer RC"
+    read_spef $spef
     set ::clock_tree_built 1
     set here [pwd]
     cd $root
@@ -164,9 +170,13 @@ proc run {} {
     set_propagated_clock [all_clocks]
     sta::worst_slack_cmd max
     sta::worst_slack_cmd min
-    say "constraints read with the clock tree built, clocks propagated"
+    say "constraints read with the clock tree built, clocks propagated, extracted parasitics"
 
     # Insertion delay and skew
+    if {$corner ne "TT"} {
+        set insertion_budget [budget CLOCK_INSERTION_$corner]
+        set skew_budget [budget CLOCK_SKEW_$corner]
+    }
     foreach clock $clocks {
         set sinks [all_registers -clock $clock -clock_pins]
         set macro_sinks 0
@@ -179,32 +189,45 @@ proc run {} {
             lappend problems "$clock reaches no register"
             continue
         }
-        set times {}
+        set nominal {}
+        set early {}
+        set late {}
         foreach pin $sinks {
-            dict for {corner sides} [clock_latencies $pin $clock] {
-                if {[dict exists $sides min] && [dict exists $sides max]} {
-                    dict lappend times $corner [list [dict get $sides min] [dict get $sides max]]
-                }
-            }
-        }
-        foreach corner [dict keys $corners] {
-            if {![dict exists $times $corner] || [llength [dict get $times $corner]] != [llength $sinks]} {
-                lappend problems "$clock at $corner: no propagated latency at some register clock pins"
+            set sides [clock_latencies $pin $clock]
+            if {![dict exists $sides $corner min] || ![dict exists $sides $corner max]} {
+                lappend problems "$clock at $corner: no propagated latency at [get_full_name $pin]"
                 continue
             }
-            set nominal [lmap pair [dict get $times $corner] {expr {([lindex $pair 0] + [lindex $pair 1]) / 2}}]
-            set early [tcl::mathfunc::min {*}[lmap pair [dict get $times $corner] {lindex $pair 0}]]
-            set late [tcl::mathfunc::max {*}[lmap pair [dict get $times $corner] {lindex $pair 1}]]
-            set low [tcl::mathfunc::min {*}$nominal]
-            set high [tcl::mathfunc::max {*}$nominal]
-            set mean [expr {[tcl::mathop::+ {*}$nominal] / [llength $nominal]}]
-            set line [format "%-7s %-4s %6d sinks (%d macros)  latency mean %7.1f min %7.1f max %7.1f ps  skew %6.1f ps  derated %7.1f to %7.1f ps" \
-                $clock $corner [llength $sinks] $macro_sinks $mean $low $high [expr {$high - $low}] $early $late]
-            say $line
-            puts $report $line
+            set low [dict get $sides $corner min]
+            set high [dict get $sides $corner max]
+            lappend early $low
+            lappend late $high
+            lappend nominal [expr {($low + $high) / 2}]
+            puts $report [format "latency %-7s %8.2f ps  %s" $clock [lindex $nominal end] [get_full_name $pin]]
+        }
+        if {![llength $nominal]} {
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$nominal]
+        set high [tcl::mathfunc::max {*}$nominal]
+        set mean [expr {[tcl::mathop::+ {*}$nominal] / [llength $nominal]}]
+        set skew [expr {$high - $low}]
+        set line [format "%-7s %-5s %-2s %6d sinks (%d macros)  latency mean %6.1f min %6.1f max %6.1f ps  skew %5.1f ps  derated %6.1f to %6.1f ps" \
+            $clock $mode $corner [llength $sinks] $macro_sinks $mean $low $high $skew \
+            [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+        say $line
+        puts $report $line
+        if {$corner ne "TT"} {
+            if {$high > $insertion_budget} {
+                lappend problems [format "%s %s at %s: insertion delay %.1f ps over the budget of %s ps" $clock $mode $corner $high $insertion_budget]
+            }
+            if {$skew > $skew_budget} {
+                lappend problems [format "%s %s at %s: skew %.1f ps over the budget of %s ps" $clock $mode $corner $skew $skew_budget]
+            }
+            say [format "%-7s %-5s %-2s budget: insertion %s ps, skew %s ps" $clock $mode $corner $insertion_budget $skew_budget]
         }
     }
-    say "latency: rising edge at the register clock pins, midway between the early and late derates"
+    say "latency: rising edge at the register and macro clock pins, midway between the early and late derates"
 
     # Clock-path slew
     set limits [clock_slew_limits $sdc $clocks]
@@ -214,7 +237,7 @@ proc run {} {
     foreach clock $clocks {
         set pins [tree_pins $clock]
         set limit [expr {[dict exists $limits $clock] ? [dict get $limits $clock] : ""}]
-        foreach corner [dict keys $corners] {
+        foreach corner [list $corner] {
             set over 0
             set worst 0.0
             set worst_pin ""
@@ -243,8 +266,8 @@ proc run {} {
         }
     }
     close $report
-    say "per-pin slews in $out/clock_report.txt"
-    return "clk and reg_clk reported at [join [dict keys $corners] { and }]"
+    say "per-pin latencies and slews in $out/clock_$mode\_$corner.txt"
+    return "clk and reg_clk in $mode at $corner within budget"
 }
 
 # Final verdict
