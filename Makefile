@@ -123,10 +123,17 @@ test-early: ci-place
 # swaps
 FINAL := build/flow/results/asap7/fluting_dfe/eco
 
+# Name the run that made the layout for the power figures, as in
+# make signoff RUN='run 10'
+RUN ?=
+
 .PHONY: signoff own-checks scan-shift xcheck cell-share clock-report check-layout picture
 signoff: eco
+	@test -n "$(RUN)" || { echo "signoff: name the run, as in make signoff RUN='run 10'"; exit 1; }
+	$(MAKE) --no-print-directory views
 	signoff run signoff/fluting_dfe.toml --out build/signoff/fluting_dfe
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory power-report POWER_RUN='$(RUN)'
 
 own-checks: scan-shift xcheck cell-share clock-report check-layout
 
@@ -154,6 +161,8 @@ clock-report-%:
 # the order that the clock tree stage left them
 check-layout:
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL)/6_final.odb CHECK_CHAINS=$(WORK)/scan/chains_cts.txt
+
+include views.mk
 
 # Layout picture for the README, from the final database, reduced to 16 colours
 picture:
