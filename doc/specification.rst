@@ -6,7 +6,8 @@ takes the 2.0 GS/s complex stream of the converter that spans the 5 and
 6 GHz links, buffers it in two banks, and turns each bank into baseband
 streams for up to three links in listen mode, or one channel of up to
 320 MHz in wide mode. It is one flat ASAP7 hard macro, ``fluting_dfe``,
-clocked at 1.0 GHz, with eight SRAM macros and about 51,000 standard cells.
+clocked at 1.0 GHz, with eight SRAM macros and 90,374 standard cells after
+synthesis.
 
 The ports, registers, handshakes and resets are specified in the
 Fluting-DFE interface document. This document gives the datapath, the
@@ -281,30 +282,57 @@ The first synthesis, with a 7-tap first stage, gave 105,385 cells, twice
 the estimate and above the 102,000 cells that the size check allows. Of the
 three allowed lengths of the first stage, 3 taps comes nearest the planned
 size, since its coefficients (0.25, 0.5, 0.25) need no multiplier, so
-``HB1_TAPS`` is 3 (run record 1). Synthesis at the slow corner then gives:
+``HB1_TAPS`` is 3 (run record 1).
 
-============================== ======== ========= ==========
-Unit                           Cells    Area um2  Estimate
-============================== ======== ========= ==========
-Mixer lanes (8)                21,578   2,927
-Sine and cosine                7,284    793
-NCO and DC removal             5,193    684
-Mixer path, total              34,055   4,404     25,000
-Stage 1 (3 taps)               3,286    532
-Stages 2 to 6                  28,499   3,849
-Decimators, total              31,785   4,381     13,000
-Gain and output                9,245    1,337     4,000
-Context network                4,068    588       6,500
-Registers and parameter memory 3,806    569
-Buffer, control and bridge     3,427    481       4,000
-Datapath registers, top        971      136
-Total                          89,357   12,096    51,000
-============================== ======== ========= ==========
+The block has 90,374 standard cells after synthesis at the slow corner
+(run 9 onwards, the synthesis that every later run repeats unchanged), 1.77
+times the requirements' estimate of about 51,000. The units below are
+counted before the netlist is flattened (90,482 cells); flattening removes
+108 buffers between units.
 
-12,217 of the cells are flip-flops. The filters' constant-coefficient
-trees, the 32 mixer products and the gain's eight 16 x 16 products are
-what make the datapath larger than estimated. The count is 1.3 times the
-specification's planned size of 68,000 cells, within the size check's 1.5.
+============================== ======== ========= =========== =========
+Unit                           Cells    Area um2  Estimate    Ratio
+============================== ======== ========= =========== =========
+Mixer lanes (8)                21,869   2,944
+Sine and cosine                7,539    822
+NCO and DC removal             5,294    698
+Mixer path                     34,702   4,464     25,000      1.39
+Stage 1 (3 taps)               3,779    573
+Stages 2 to 6                  30,638   4,093
+Decimators                     34,417   4,666     13,000      2.65
+Sample buffer                  2,323    330
+Gain and output                9,123    1,310
+Buffer and gain                11,446   1,640     5,000       2.29
+Context network                4,068    588       5,000       0.81
+Registers and parameter port   3,811    568
+Scheduler and bridge           972      141
+Datapath registers, top        1,066    167
+Control                        5,849    876       3,000       1.95
+Total                          90,482   12,234    51,000      1.77
+============================== ======== ========= =========== =========
+
+12,217 of the cells are flip-flops. The estimates were missed for these
+reasons:
+
+- Mixer path: each of the eight lanes forms four 12 x 12 products (32 in
+  all), each registered over two stages, and each lane has its own 32-bit
+  phase sum. The sine and cosine table adds 7,539 cells on its own.
+- Decimators: the halfband stages' constant-coefficient carry-save trees
+  are built out as adders for every lane, and stages 2 to 6 keep their
+  delay lines in flip-flops. These trees and lines are 2.65 times the
+  estimate.
+- Buffer and gain: the gain forms eight 16 x 16 products, which with the
+  output stage are 9,123 cells against the 5,000 estimated for the buffer
+  and the gain together.
+- Control: the register file keeps the frequency, offset and gain of four
+  listen and four wide entries in flip-flops as well as in the parameter
+  memory, and the datapath's top-level pipeline registers are counted
+  here.
+
+The context network is 19% under its estimate, because its bus registers
+stand only where the wires need them. The design was neither padded nor cut
+to approach the estimate. The size check holds the count to 1.5 times the
+planned size of 68,000 cells, 102,000 cells.
 
 The core is sized from the synthesized area of cells and macros
 (12,096 + 6,131 um2) at a starting utilization of 46% and an aspect of
@@ -335,9 +363,42 @@ them:
 - Macros lie flush with the core edge or at least 14 um from it and from
   each other, so no row shorter than 14 um is left without taps.
 
-Pins: the converter bus on the west edge, the output and the switch
-handshake on the east edge, the register port and scan on the north edge,
-``clk`` and ``rst_n`` on the south edge.
+The outline is fixed in ``flow/layout.mk`` and every pin stands at a
+fixed place from the floorplan on, so that the block drops into the chip
+floorplan without pin changes through rebuilds and ECOs. The pin plan is
+``flow/pin_plan.py``, and the layout check holds the final layout to it
+pin by pin. Each pin sits on a track of its layer, on every twelfth track
+(0.768 um on M6, 0.576 um on M5), so that the top level can reach each pin
+on its own track with room for a via beside it. The pins are 0.072 um (M6)
+or 0.084 um (M5) deep from the die edge.
+
+=============== ===== ===== ===================== =====================================
+Group           Edge  Layer Centres (um)          Order
+=============== ===== ===== ===================== =====================================
+Converter       west  M6    y 62.544 to 99.408    ``adc_valid``, then ``adc_i0``,
+                                                  ``adc_q0``, ``adc_i1``, ``adc_q1``,
+                                                  bit 0 first, south to north
+Output          east  M6    y 51.984 to 103.440   ``out_valid``, ``out_block``,
+                                                  ``out_link``, ``out_i0``, ``out_q0``,
+                                                  ``out_i1``, ``out_q1``, south to north
+Switch          east  M6    y 107.280 to 110.352  ``sw_req``, ``sw_wide``, ``sw_link``,
+                                                  ``sw_ack``
+Scan            north M5    x 154.044 to 164.412  ``scan_en``, ``scan_in``, ``scan_out``,
+                                                  west to east
+Register port   north M5    x 165.564 to 213.948  ``reg_clk``, ``reg_rst_n``, ``reg_req``,
+                                                  ``reg_we``, ``reg_ack``, ``reg_addr``,
+                                                  ``reg_wdata``, ``reg_rdata``
+Core clock      south M5    x 117.324, 117.900    ``clk``, ``rst_n``
+=============== ===== ===== ===================== =====================================
+
+The converter pins follow the packer's beat word (``{q1, i1, q0, i0}``),
+level with the middle bank 0 macro, and cross bank 0 on M6 to the packer in
+the bank channel. The output and switch pins stand mid-height on the east
+edge beside the gain and output stage. The scan and register pins stand on
+the north edge over the parameter memory (x = 177.6 to 194.3 um) and the
+register bridge beside it. ``clk`` stands under the root buffer of run
+9's tree (x = 117.3 um), so that the wire from the pin to the root is
+straight and short.
 
 Power grid: M1 and M2 rails under the rows, M5 and M6 straps at a 2.7 um
 pitch (the platform's grid uses 2.16 um), dense M5 straps over each SRAM joined to its M4 supply bars, and
@@ -353,10 +414,16 @@ Clock tree and scan order
 The tree is built from the data flow rather than from the flow's stock
 settings (``flow/cts_prepare.tcl``, ``flow/cts_finish.tcl``):
 
-- The SRAM clock pins are taken off the clock nets before the tree is built
-  and each is hung afterwards on the nearest ungated leaf of its clock, so
-  that no macro is clocked from a branch of its own ahead of the registers
-  at its pins.
+- The tree builder clusters at most 20 registers within 40 um on a leaf.
+- The SRAM clock pins are taken off the clock nets before the tree is built.
+  Afterwards each is driven by a buffer of its own beside the nearest ungated
+  leaf buffer of its clock, from that buffer's input net, so that no macro
+  is clocked from a branch of its own ahead of the registers at its pins,
+  and no macro pin is the far load of a register leaf.
+- Latency balancing adds delay buffers of about 25 ps each at SS to the
+  branches. A delay buffer is bypassed while every leaf below it stays at
+  or above the first percentile of the register clock arrivals at SS, which
+  takes out the surplus that run 9 left on the gated branches.
 - Clock wires are estimated on M5, the tree's main layer, and the nets
   above the leaves keep the default width at double spacing.
 - The chains are stitched by location after global placement. Once the tree
@@ -366,16 +433,44 @@ settings (``flow/cts_prepare.tcl``, ``flow/cts_finish.tcl``):
 - Port budgets count from the mean clock arrival at the registers, so each
   free-running register on a port path that the tree clocks more than
   10 ps from the mean at SS moves to a leaf within 60 um that is nearer
-  it, at most ten to a leaf. While a leaf that took registers has a
-  register clock pin over 45 ps at SS (placement estimate), the moved
-  register farthest from its driver goes back, to hold the 60 ps
-  clock-pin slew limit at TT.
+  it, at most ten to a leaf and none onto a leaf of more than 24 loads.
+  While a leaf that took registers has a register clock pin over 42 ps at
+  SS (placement estimate), the moved register farthest from its driver
+  goes back. The estimate read up to 9.2 ps under sign-off's routed slew at
+  TT on such leaves in run 9, so 42 ps keeps the clock-pin slew near 54 ps
+  at TT, under the 60 ps limit.
+- A register more than 40 um from its leaf buffer moves to the nearest leaf
+  of the same branch whose buffer is within 20 um of it, has at most 24
+  loads and arrives within 20 ps at SS, because the estimate misses the
+  routed slew most at such pins.
 - The constraints are read again with the tree built, and setup and hold are
   repaired at both corners. Hold repair may use the HB delay cells, one of
   which covers an SRAM input's 50 ps of hold.
 - After routing, the ECO stage (``flow/eco.tcl``) swaps cells for their
   twins of another threshold voltage along the worst setup and hold paths
-  and on the drivers of slow nets; no cell moves and no wire changes.
+  and on the drivers of slow nets. No cell moves and no wire changes.
+
+The tree is built to these budgets for ``clk`` at its register and SRAM
+clock pins, read on the final layout's extracted parasitics in both modes
+(``scripts/clock_report.tcl``, run by ``make signoff``, which fails over
+them):
+
+========== ===================== ==========
+Corner     Insertion delay (max) Skew
+========== ===================== ==========
+SS         550 ps                100 ps
+FF         360 ps                100 ps
+========== ===================== ==========
+
+The 5% derates cost a path a tenth of the clock latency that its launch and
+capture registers do not share, and the timing budget above allows 50 ps
+of on-chip variation, so the tree may have at most 500 ps below its first
+split, which lies about 50 ps from the port at SS. The FF bound scales
+with the cells' delay ratio of about 0.65 between FF and SS. The skew
+stays within a tenth of the period. A hold path whose capture clock is
+later than its launch clock by more than about 20 ps at FF (an SDFHx1
+clock to output of 35 ps and one gate, less the 10 ps uncertainty and the
+10 ps hold margin) needs hold delay, which the repair adds.
 
 Verification
 ------------
