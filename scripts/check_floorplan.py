@@ -12,6 +12,7 @@ import odb
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "flow"))
 import pin_plan  # noqa: E402
+from floorplan import read_settings  # noqa: E402
 
 UTILIZATION = 46
 ASPECT = 1.6
@@ -34,15 +35,6 @@ def verdict(name, problems):
         print(f"    {problem}")
     if len(problems) > 10:
         print(f"    and {len(problems) - 10} more")
-
-
-def read_settings(paths):
-    settings = {}
-    for line in "\n".join(pathlib.Path(path).read_text() for path in paths).splitlines():
-        match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match[1]] = match[2]
-    return settings
 
 
 def check_settings(settings):

@@ -10,6 +10,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "flow"))
+from floorplan import read_settings  # noqa: E402
+
 PLATFORM_LEF = "/opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef"
 TOP_LAYER = "M7"
 LOWER_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
@@ -26,15 +29,6 @@ def verdict(name, problems):
     print(f"check_lef: {name} {'FAIL' if problems else 'PASS'}", flush=True)
     if problems:
         failures.append(name)
-
-
-def read_settings(paths):
-    settings = {}
-    for line in "\n".join(pathlib.Path(path).read_text() for path in paths).splitlines():
-        match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match[1]] = match[2]
-    return settings
 
 
 def microns(value, units):

@@ -13,6 +13,9 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "flow"))
+from floorplan import read_settings  # noqa: E402
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 TOP = "fluting_dfe"
@@ -48,15 +51,6 @@ def existing(path, what):
 def number(value):
     text = f"{value:.4f}".rstrip("0").rstrip(".")
     return "0" if text == "-0" else text
-
-
-def read_settings(paths):
-    settings = {}
-    for line in "\n".join(pathlib.Path(path).read_text() for path in paths).splitlines():
-        match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match[1]] = match[2]
-    return settings
 
 
 def openroad(script, environment, log, threads, timeout=3600):
