@@ -127,13 +127,29 @@ FINAL := build/flow/results/asap7/fluting_dfe/eco
 # make signoff RUN='run 10'
 RUN ?=
 
-.PHONY: signoff own-checks scan-shift xcheck cell-share clock-report check-layout picture
+# The whole sign-off run records its figures in runs/signoff.csv
+SIGNOFF_FLAGS ?= --record
+
+.PHONY: signoff release drc-seeds own-checks scan-shift xcheck cell-share clock-report check-layout picture
 signoff: eco
 	@test -n "$(RUN)" || { echo "signoff: name the run, as in make signoff RUN='run 10'"; exit 1; }
 	$(MAKE) --no-print-directory views
-	signoff run signoff/fluting_dfe.toml --out build/signoff/fluting_dfe
+	signoff run signoff/fluting_dfe.toml $(SIGNOFF_FLAGS) --out build/signoff/fluting_dfe
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory power-report POWER_RUN='$(RUN)'
+
+# Release: the same run under the release bars, where nothing may be open,
+# and the DRC check on further draws of the die's windows
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='--release --record'
+	$(MAKE) --no-print-directory drc-seeds
+
+# Each draw samples other windows of the die, in a folder of its own
+DRC_SEEDS ?= 1 2 3 4
+drc-seeds:
+	for seed in $(DRC_SEEDS); do \
+	    signoff run signoff/fluting_dfe.toml --only drc --seed $$seed --out build/signoff/drc_seed_$$seed || exit 1; \
+	done
 
 own-checks: scan-shift xcheck cell-share clock-report check-layout
 

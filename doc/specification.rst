@@ -536,11 +536,12 @@ fail once on a deliberately broken input:
 Check                    What it does
 ======================== =====================================================
 ``check_floorplan.py``   holds the placed or routed design and the flow
-                         settings to the starting utilization, keep-outs,
-                         pin edges, macro orientation, routing layers, the
-                         M7 bands (against every supply shape and the x
-                         extent of every routed signal segment and via)
-                         and the nine chains; ``make
+                         settings to the fixed outline, the starting
+                         utilization, keep-outs, the pin plan (every pin's
+                         layer and rectangle), macro orientation, routing
+                         layers, the M7 bands (against every supply shape
+                         and the x extent of every routed signal segment
+                         and via) and the nine chains; ``make
                          check-layout`` runs it on the final database
 ``scan_shift.py``        shifts a flush pattern through every chain of a
                          gate-level netlist with ``scan_en`` high
@@ -548,9 +549,14 @@ Check                    What it does
                          from unknown flops and memories: no control output
                          is unknown after the resets
 ``cell_share.py``        the SLVT share of the standard cells (at most 25%)
-``clock_report.tcl``     clock insertion delay and skew at the slow and fast
-                         corners, and clock-path slew where the constraints
-                         limit it
+``clock_report.tcl``     clock insertion delay and skew of ``clk`` and
+                         ``reg_clk`` on the final layout's extracted
+                         parasitics, one session for each of SS, TT and FF
+                         in each mode, held to the tree's budgets at SS and
+                         FF (seen to fail on run 9's 113.5 ps of skew at SS)
+``check_lef.py``         holds the LEF abstract to the final layout: outline
+                         and origin, every pin's layer and rectangle, the
+                         lower layers obstructed, and every M7 band open
 ======================== =====================================================
 
 CI runs the model's tests, the bench with coverage and mutants, the flow
