@@ -640,6 +640,7 @@ foreach net [$block getNets] {
     }
 }
 set rehomed 0
+set stranded {}
 foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [dict exists $moves $inst] || ![string match SDFH* [[$inst getMaster] getName]]} {
@@ -672,6 +673,7 @@ foreach inst [$block getInsts] {
     }
     if {$best eq ""} {
         puts [format "cts: %s is %.1f um from its leaf buffer with no nearer leaf of its branch" [$inst getName] [ord::dbu_to_microns [driver_distance $net $inst]]]
+        dict lappend stranded [$net getName] $inst
         continue
     }
     $clock disconnect
@@ -681,6 +683,37 @@ foreach inst [$block getInsts] {
         [ord::dbu_to_microns [driver_distance $net $inst]] [[lindex $best 1] getName] [ord::dbu_to_microns [lindex $best 0]]]
 }
 puts "cts: $rehomed far clock pins moved to a nearer leaf of their branch"
+
+# Give the far clock pins left on a leaf a buffer of their own
+# Where no nearer leaf of the branch can take them, a leaf's far pins go on a
+# buffer at their centre that shares the leaf buffer's input net, as the
+# SRAM clock pins do. They keep the leaf's arrival without its long wire,
+# on which run 10's estimate read 59.7 ps at SS for five packer registers
+# 68 um from their leaf buffer.
+set split 0
+dict for {name registers} $stranded {
+    set leaf_buffer [leaf_driver [$block findNet $name]]
+    set far_net [odb::dbNet_create $block far_clknet_$split]
+    $far_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] far_clkbuf_$split]
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $far_net
+    set sum_x 0
+    set sum_y 0
+    foreach inst $registers {
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        $clock connect $far_net
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [llength $registers] far clock pins of $name on [$buffer getName]"
+    incr split
+}
+puts "cts: $split leaves gave their far clock pins a buffer of their own"
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners
