@@ -442,7 +442,9 @@ settings (``flow/cts_prepare.tcl``, ``flow/cts_finish.tcl``):
 - A register more than 40 um from its leaf buffer moves to the nearest leaf
   of the same branch whose buffer is within 20 um of it, has at most 24
   loads and arrives within 20 ps at SS, because the estimate misses the
-  routed slew most at such pins.
+  routed slew most at such pins. The far pins that no such leaf can take
+  go on a buffer of their own at their centre, which shares the leaf
+  buffer's input net, as the SRAM clock pins do.
 - The constraints are read again with the tree built, and setup and hold are
   repaired at both corners. Hold repair may use the HB delay cells, one of
   which covers an SRAM input's 50 ps of hold.
