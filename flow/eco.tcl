@@ -27,6 +27,12 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# Pick the port budgets' reference register again on the routed wires, as
+# sign-off does. The saved constraints keep the one that the global-route
+# stage picked, whose arrival can drift from the routed mean.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+
 proc footprints {block} {
     set found {}
     foreach inst [$block getInsts] {
