@@ -15,6 +15,32 @@ start = "build/flow/results/asap7/fluting_dfe/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 
+# Hand-off views: each committed text view against the one that make views
+# builds from the final layout
+[[rebuilt]]
+committed = "views/fluting_dfe.lef"
+built = "build/views/fluting_dfe.lef"
+
+[[rebuilt]]
+committed = "views/fluting_dfe_func_ss.lib"
+built = "build/views/fluting_dfe_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/fluting_dfe_func_ff.lib"
+built = "build/views/fluting_dfe_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/fluting_dfe_func.sdc"
+built = "build/views/fluting_dfe_func.sdc"
+
+[[rebuilt]]
+committed = "views/fluting_dfe_shift.sdc"
+built = "build/views/fluting_dfe_shift.sdc"
+
+[[rebuilt]]
+committed = "views/fluting_dfe_pins.rst"
+built = "build/views/fluting_dfe_pins.rst"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1,0 +1,299 @@
+Fluting-DFE integration
+=======================
+
+Fluting-DFE (``fluting_dfe``) is a hard macro of 254.88 x 162.00 um that
+you place in the chip's top level as one block. It uses the routing layers
+M1 to M7, keeps one band of M7 in every 12 um free for your buses, takes
+its supplies on M7 straps, and leaves M8 and above to you. You receive its
+GDS, LEF abstract, timing models, netlists, parasitics, boundary
+constraints and power figures. The ports and their protocols are specified
+in the Fluting-DFE interface document. This guide gives what you need to
+place, feed, clock and time the block.
+
+The views under ``views/`` and the pin table are from run 11's routed
+layout before its ECO, the first layout with the fixed pin plan; the
+outline, the pins and the M7 bands no longer change from run to run. The
+power figures are from run 9. Each figure below names its run. Neither run
+11 nor its views are signed off (see Known limits and open items).
+
+Outline and pins
+----------------
+
+The die is 254.88 x 162.00 um with its origin at the lower left corner
+(0, 0), which is also the LEF's origin. The core, where the rows stand,
+runs from (2.16, 2.16) to (252.72, 159.84) um. Place the block in R0 or
+MX: the M7 bands count from the west edge, so a mirror about the vertical
+axis moves them off the 12 um grid, and the LEF allows only ``SYMMETRY X``.
+
+Every signal pin is a rectangle on the die edge: M6 on the west and east
+edges, M5 on the north and south edges. The table gives each pin's edge,
+layer and the position of its centre along that edge (y on the west and
+east edges, x on the north and south edges). Bits of a bus that stand in
+order at one pitch share a row.
+
+.. include:: ../views/fluting_dfe_pins.rst
+
+M7 bands
+--------
+
+One band of 4 um in every 12 um of M7, counted from the die's west edge,
+is yours: the bands run from x = 12k to 12k + 4 um for k = 0 to 20, and a
+last band from 252 um to the east edge at 254.88 um. The block has no
+wire, pin, supply strap or obstruction of M7 in a band, over its full
+height. On the block's M7 track grid (x = 0.016 + 0.064k um) a band holds
+62 or 63 tracks, depending on where it falls on the grid. With the kit's
+0.032 um spacing to the obstruction at each side, 61 or 62 of them are
+free for your wires. Route your north-south buses over the block there,
+and anything on M8 and above.
+
+The LEF obstructs M1 to M6 over the whole block, and M7 between the bands
+except where the supply straps are its pins. ``check_lef.py`` holds the
+LEF to the final layout: the same outline and origin, the same pins on the
+same layers and rectangles, the lower layers obstructed, no M7 obstruction
+or pin in any band, and every M7 shape of the layout under an obstruction
+or its own pin.
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` (0.7 V at TT), and one ground,
+``VSS``. Both are pins on M7 straps of 0.544 um that run from y = 2.151 to
+159.849 um, one pair in the free part of every 12 um pitch:
+
+====== ===================== ======
+Pin    Strap centres x (um)  Straps
+====== ===================== ======
+VSS    6 + 12k, k = 0 to 20  21
+VDD    10 + 12k, k = 0 to 20 21
+====== ===================== ======
+
+Feed them from M8 straps that cross the block over the M7 straps, with
+V7 vias onto every strap of the strap's own net. The block's static drop
+was computed with each M7 strap fed at y = 30, 80 and 130 um, 63 points a
+rail: put a VDD and a VSS M8 strap next to each of those heights. At
+that feed the drop of run 9 was 2.11% on VDD (14.8 mV) and 2.09% on VSS,
+against the specification's 3%, at the workload's power of 91.6 mW at TT
+(the SRAM macros counted with the power that the drop analysis assumes,
+see Power). Your own grid's drop down to those points comes on top.
+
+Clocks
+------
+
+The block has two clocks, both driven from outside:
+
+=========== ============ ==================== ===================
+Clock       Port         Period in ``func``   Period in ``shift``
+=========== ============ ==================== ===================
+``clk``     ``clk``      1.0 ns               10 ns
+``reg_clk`` ``reg_clk``  10 ns                10 ns
+=========== ============ ==================== ===================
+
+``reg_clk`` is asynchronous to ``clk``. The block's own trees drive every
+register, clock gate and SRAM clock pin, so you deliver each clock to its
+pin only. Balance your tree against the block's insertion delay, which is
+the arrival of the clock at the block's registers after its pin:
+
+=========== ====== ========= ========= ========= ============
+Clock       Corner Earliest  Latest    Mean      Spread
+=========== ====== ========= ========= ========= ============
+``clk``     SS     378.8 ps  453.0 ps  409.6 ps  74.2 ps
+``clk``     FF     230.7 ps  292.5 ps  262.8 ps  61.8 ps
+``reg_clk`` SS     125.2 ps  139.5 ps  133.0 ps  14.3 ps
+``reg_clk`` FF     79.2 ps   82.4 ps   81.2 ps   3.3 ps
+=========== ====== ========= ========= ========= ============
+
+These are the 12,124 ``clk`` and 95 ``reg_clk`` registers of run 11,
+timed from the pins with no driver, each register at the midpoint of its
+early and late arrival. The timing models carry the tree as their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The project's
+clock report, which keeps the port's BUFx4 driver ahead of the tree as
+sign-off does, reads 446.7 ps for the ``clk`` mean at SS on the same
+layout.
+
+The block was signed off with 30 ps of setup and 10 ps of hold
+uncertainty on both clocks, and with 5% early and late derates on cells
+and nets (10% on the SRAM macros, which have a typical view only). Your
+own uncertainty and derates on the paths to the block's pins come on top.
+
+Port budgets
+------------
+
+Each port's budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. An input budget is the latest time
+after that arrival at which the input may change, and an output budget is
+the time that your logic may take after the block's output, before the
+next edge at that arrival. To time your side against the clock at the
+block's pin, add the mean arrival of the table above to an input budget,
+and subtract it from an output budget. The boundary constraints do this
+for you.
+
+===================================================== ======= ======== ========= =======
+Ports                                                 Clock   ``func`` ``shift`` Minimum
+===================================================== ======= ======== ========= =======
+``adc_*`` inputs                                      clk     350 ps   4,000 ps  0 ps
+``out_*`` outputs                                     clk     500 ps   4,000 ps  0 ps
+``sw_req``, ``sw_wide``, ``sw_link``, ``sw_ack``      clk     500 ps   4,000 ps  0 ps
+``reg_*`` inputs and outputs                          reg_clk 4,000 ps 4,000 ps  0 ps
+``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]`` clk     500 ps   4,000 ps  0 ps
+``scan_in[8]``, ``scan_out[8]``                       reg_clk 500 ps   4,000 ps  0 ps
+===================================================== ======= ======== ========= =======
+
+Every input is driven by a BUFx4_ASAP7_75t_R and every output loaded
+with 10 fF. ``rst_n`` and ``reg_rst_n`` are asynchronous: each reaches its
+synchronizer within one core period (1.0 ns) and has no hold check.
+``scan_en`` is held by case analysis in both modes, so neither the sign-off
+nor the timing models time it (see the open items).
+
+Resets and register port
+------------------------
+
+Assert both resets at power-up, with both clocks running, and hold
+``rst_n`` low for at least 64 ``clk`` cycles and ``reg_rst_n`` for at
+least 16 ``reg_clk`` cycles. Each is asserted asynchronously and released
+through the block's own synchronizer, so you may release it at any time.
+Converter beats are taken from the fifth rising edge of ``clk`` after
+``rst_n`` rises, and a register request from the fifth rising edge of
+``reg_clk`` after ``reg_rst_n`` rises. The Fluting-DFE interface document
+(Resets) gives the cycle-exact behaviour, and what happens when one reset
+meets an access.
+
+The register port is a four-phase handshake on ``reg_clk``: raise
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid, hold
+them until ``reg_ack`` rises, then lower ``reg_req`` and wait for
+``reg_ack`` to fall before the next request. An access takes at most nine
+``reg_clk`` edges from the edge that samples ``reg_req`` to ``reg_ack``.
+
+Scan
+----
+
+The block has nine mux-D scan chains, each from ``scan_in[n]`` to
+``scan_out[n]``. Every stage inverts (the kit's scan flop has only QN), so
+a chain of odd length returns its input inverted.
+
+===== ======= =======
+Chain Clock   Length
+===== ======= =======
+0     clk     1,515
+1     clk     1,515
+2     clk     1,515
+3     clk     1,516
+4     clk     1,515
+5     clk     1,515
+6     clk     1,515
+7     clk     1,516
+8     reg_clk 93
+===== ======= =======
+
+The lengths are run 11's, the same as run 9's. Shift at 100 MHz on both clocks (the ``shift``
+mode, 10 ns) with ``scan_en`` high, which also opens every clock gate.
+Hold ``scan_en`` at 0 in functional operation: the functional mode is
+timed with it at 0.
+
+The top level needs no shift-mode timing model. The block's models are
+written for ``func``, and models written with the ``shift`` constraints
+give the same arcs (in run 9 within 0.15 ps at FF and 0.0003 ps at SS), so
+you time the scan ports in shift mode with the functional models and the
+``shift`` boundary constraints. ``views.py`` writes both and stops if they
+ever differ by more than 0.5 ps.
+
+Power
+-----
+
+The figures below are the workload window that sign-off's power check
+uses (the bench's ``workload`` run, three listen slots with a switch to
+wide and back, from 4,500 to 13,600 ns), in ``func`` with ``clk`` at
+1.0 GHz, on the final netlist with its extracted parasitics and the
+simulated activity of its pins. The leakage row is the leakage alone. The
+idle figures have no simulation behind them: with both clocks running at
+their periods and every other pin still, they bracket idle (``adc_valid``
+low, no register access) between every clock gate open and every clock
+gate closed.
+
+.. include:: ../views/fluting_dfe_power.rst
+
+The clock tree is every buffer, inverter, clock gate and load cell on the
+clock nets; the registers' own clock pins count with their unit. The
+datapath's row and parameter registers count with the mixer path, and the
+port buffers and the repair and hold buffers outside the units form a
+group of their own. An instance counts with the clocks whose data or
+clock reach its outputs.
+
+The SRAM macros are the kit's models, whose Liberty gives each one a
+fixed clock-pin energy and 0.129 mW of leakage at every corner, so their
+figure does not change with access or corner. The drop analysis adds the
+power that the limits file assumes for each macro (the Assumed column,
+26.0 mW in all) to that figure, which is how sign-off reads 91.56 mW at
+TT: 65.56 mW of the design and 26.0 mW assumed. The table's 65.51 mW at TT
+is 0.09% lower, because 1,408 of the 332,331 pins (0.42%) take no
+activity when the flow's database, which keeps its modules, is read in
+place of sign-off's flat one.
+
+Views
+-----
+
+``make views`` builds every view from the final layout (``FINAL``, the
+ECO's results) and the flow's extraction of it into ``VIEWS_OUT``
+(``build/views``), and runs ``make check-lef`` on the LEF. ``make
+signoff`` builds the views ahead of the sign-off run.
+The text views are committed under ``views/``, and sign-off's ``rebuilt``
+check compares each with the one just built. ``SHA256SUMS`` in the output
+folder gives the checksum of every view, for the release record.
+
+========================================= ================================================== =========
+View                                      Built by                                           Committed
+========================================= ================================================== =========
+``fluting_dfe.gds``                       the final, filled GDS that sign-off reads, copied  no
+``fluting_dfe.lef``                       ``views.py`` from the layout's ports and M7 straps yes
+``fluting_dfe_func_ss.lib``, ``_ff.lib``  ``views_liberty.tcl``, one session a corner        yes
+``fluting_dfe.v``, ``fluting_dfe_pg.v``   ``views_layout.tcl``, without and with supplies    no
+``fluting_dfe_SS.spef``, ``_TT``, ``_FF`` the flow's extraction, copied                      no
+``fluting_dfe_func.sdc``, ``_shift.sdc``  ``views.py`` from the mode constraints             yes
+``fluting_dfe_pins.rst``                  ``views.py``, the pin table above                  yes
+``fluting_dfe_power.json``, ``.rst``      ``power_report.py`` (``make power-report``)        yes
+========================================= ================================================== =========
+
+The timing models are written by OpenSTA's ``write_timing_model`` from
+the sign-off constraints less ``set_driving_cell``, in a session of their
+own for each corner, since the driver would count into every arc and a
+session with several corners gives the fast model the slow
+clock-to-output. Each model has the setup and hold of every input to its
+clock, the clock-to-output of every output, both clocks with their tree,
+the block's footprint as its area, its leakage, and ``VDD`` and ``VSS``
+as supply pins. SS is 0.63 V and 100 C, FF 0.77 V and 0 C.
+
+The boundary constraints hold each mode's clocks, uncertainty, drivers,
+loads and port budgets, with the budgets moved from the mean arrival to
+the clock pin by the arrivals above. Set ``fluting_dfe_corner`` to SS or
+FF before you read them (SS if unset).
+
+The netlists leave out the fill and tap cells. The three parasitic files
+are equal, because the kit has one set of extraction rules.
+
+Known limits and open items
+---------------------------
+
+- The timing models carry no derate: ``write_timing_model`` leaves out
+  ``set_timing_derate`` (models written with and without the 5% derates
+  were equal in run 9). Timed as a black box with the boundary constraints,
+  the models therefore do not give the block's own slack at its ports. In
+  run 9, at SS they left 40 to 78 ps more setup slack at the inputs and
+  21 to 29 ps less at the outputs than sign-off, and at FF 13 to 42 ps
+  more hold slack at the inputs and 19 to 29 ps more at the outputs. Keep
+  that much hold margin at the block's pins, and time the top level flat
+  for its sign-off.
+- ``scan_en`` is static in both modes, so its own timing to the scan flops
+  and clock gates is not checked. Change it only while the clocks are
+  stopped, or leave several shift periods around each change, until a
+  capture mode is timed.
+- The idle figures are bounds from the timer, not a simulation with
+  ``adc_valid`` low.
+- The SRAMs' power is that of the kit's models (see Power).
+- The views are from run 11's routed layout before its ECO, which is not
+  signed off: sign-off's hold check is expected to fail there on the
+  shortest port paths (run 10, the same tree, read -16.1 ps at FF from
+  ``sw_wide`` to ``u_control.request_wide``). The pin table and the LEF's
+  pins and bands hold for every later layout; the timing models and the
+  power figures will change with the layout that is signed off.
+- Run 9's GDS passed the kit's DRC deck on the 89 windows of the die that
+  the sign-off run draws, of 442; the other windows were not checked, and
+  no DRC was run on run 10's or run 11's GDS.
