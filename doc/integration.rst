@@ -10,8 +10,8 @@ constraints and power figures. The ports and their protocols are specified
 in the Fluting-DFE interface document. This guide gives what you need to
 place, feed, clock and time the block.
 
-The views under ``views/`` and the pin table are from run 11's routed
-layout before its ECO, the first layout with the fixed pin plan; the
+The views under ``views/`` and the pin table are from run 11's final
+layout after its ECO, the first layout with the fixed pin plan; the
 outline, the pins and the M7 bands no longer change from run to run. The
 power figures are from run 9. Each figure below names its run. Neither run
 11 nor its views are signed off (see Known limits and open items).
@@ -288,10 +288,10 @@ Known limits and open items
 - The idle figures are bounds from the timer, not a simulation with
   ``adc_valid`` low.
 - The SRAMs' power is that of the kit's models (see Power).
-- The views are from run 11's routed layout before its ECO, which is not
-  signed off: sign-off's hold check is expected to fail there on the
-  shortest port paths (run 10, the same tree, read -16.1 ps at FF from
-  ``sw_wide`` to ``u_control.request_wide``). The pin table and the LEF's
+- The views are from run 11's final layout, which is not signed off:
+  timed from its pins, the FF model's session read -17.8 ps of hold at
+  FF on the shortest port path (from ``sw_wide`` to
+  ``u_control.request_wide``), like run 10's sign-off miss of -16.1 ps. The pin table and the LEF's
   pins and bands hold for every later layout; the timing models and the
   power figures will change with the layout that is signed off.
 - Run 9's GDS passed the kit's DRC deck on the 89 windows of the die that
