@@ -294,6 +294,6 @@ Known limits and open items
   ``u_control.request_wide``), like run 10's sign-off miss of -16.1 ps. The pin table and the LEF's
   pins and bands hold for every later layout; the timing models and the
   power figures will change with the layout that is signed off.
-- Run 9's GDS passed the kit's DRC deck on the 89 windows of the die that
-  the sign-off run draws, of 442; the other windows were not checked, and
-  no DRC was run on run 10's or run 11's GDS.
+- Run 11's GDS passed the kit's DRC deck on the 89 windows of the die
+  that the sign-off run draws, of 442; the other windows were not checked
+  (``make drc-seeds`` draws others and was not run).

@@ -7,7 +7,9 @@ at the fast corner. A dash means that the run did not reach the stage that
 gives the figure. Marker counts are those of the detailed router's pass
 named, for runs that were stopped before the router finished. Run 9's
 routed row is the flow's final report (OpenROAD's extraction) before the
-ECO; its final row is the sign-off command's, on the ECO's layout.
+ECO; its final row is the sign-off command's, on the ECO's layout. Run
+10's routed row is the flow's, and its ECO row is the sign-off command's
+``slack`` check alone. Run 11's final row is the whole sign-off run's.
 
 === ============================== ============== ============ ====== ======= ======== =============== ============= ======================
 Run What changed                   Stage          WNS ps       TNS ps Hold ps Overflow DRC markers     Cell area um2 Record
@@ -22,4 +24,8 @@ Run What changed                   Stage          WNS ps       TNS ps Hold ps Ov
 8   port registers at the mean     final          -18.3        -18.3  -4.1    0        0               14,090 final  05_hold_and_routing.rst
 9   arrays by word, slew guard,    routed         -55.5        -234.7 -4.8    0        0               \-            06_names_and_eco.rst
 \   repair margins, swap ECO       ECO (final)    +10.4        0      +5.1    0        0               14,169 final  06_names_and_eco.rst
+10  pin plan, tree bypass, route   routed         +18.6        0      -8.2    0        0               14,208 routed 07_pin_plan_and_tree.rst
+\   RC, fanout 32, ECO timer       ECO            +18.6        0      -16.1   0        0               \-            07_pin_plan_and_tree.rst
+11  far clock pins on own buffer   routed         +17.5        0      -11.8   0        0               \-            07_pin_plan_and_tree.rst
+\                                  ECO (final)    +17.5        0      -17.7   0        0               14,070 final  07_pin_plan_and_tree.rst
 === ============================== ============== ============ ====== ======= ======== =============== ============= ======================

@@ -9,61 +9,80 @@ ASAP7 hard macro, `fluting_dfe`, clocked at 1.0 GHz, with eight SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run 9 after its ECO (`make picture`): the two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, pins by edge.*
+*Routed layout of run 9 after its ECO (`make picture`): the two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, pins by edge. Runs 10 and 11 keep the floorplan and place every pin by the pin plan.*
 
 ## Status
 
-The block is signed off at the specification's targets: the whole
-`signoff run` on the layout of run 9 after its ECO ends `SIGNOFF PASS`
-(see `runs/06_names_and_eco.rst`), and `signoff/pending` is empty. The
-layout comes from the flow of commit 279ec18 (`make eco`); the sign-off
-run (30 checks passed; antenna, rebuilt, levels and faults have nothing
-to judge) and the project's own checks ran on it with the files of
-commit 8bd7d33, which records run 9. Among the checks: routing with no
-marker, DRC (the kit's deck on the 89 of the die's 442 windows that the
-command draws; the other windows were not checked), the connectivity
-check that stands in for LVS (ASAP7 has no LVS deck: the GDS's metal and
-vias are traced to the cells' pins), the static drop, equivalence of the
-final netlist with the synthesized one, the register-by-register
-comparison with the RTL, the ECO's frozen check against the routed
-design, crossings, the bench on the final netlist and the throughput
-goals.
+The block is not signed off on its newest layout. Run 9's layout was
+signed off (`SIGNOFF PASS`, `runs/06_names_and_eco.rst`), but its outline
+and pins followed each synthesis, its clock figures were estimates, and
+its routed design met timing only after the ECO patched 55.5 ps of setup.
+The flow now fixes the outline and every pin (`flow/pin_plan.py`), builds a
+clock tree without the surplus delay that caused run 9's hold buffers,
+estimates global-route wires from run 9's extraction, repairs slew again
+after timing repair, and reads timing correctly inside the ECO
+(`runs/07_pin_plan_and_tree.rst`).
+
+Runs 10 and 11 ran that flow from a clean checkout with an empty `build/`
+(`make signoff RUN='run N'`). Run 10 (commit ac5ad07) routed with +18.6 ps
+of setup before its ECO, no slew or capacitance pin over and no router
+marker. Sign-off's `slack` and `clocks` checks on its ECO's layout failed:
+hold -16.1 ps at FF on the port path from `sw_wide` to
+`u_control.request_wide` (10 endpoints), and 65.1 ps of clock-pin slew at
+TT on five packer registers far from their leaf buffer, against 60 ps.
+Run 11 (commit a5d9b38) gives far clock pins a buffer of their own: its
+whole `signoff run` passed `clocks` (worst register clock-pin slew 53.0 ps
+at TT) and every other check it reached except `slack`, which failed on
+the same port path, -17.7 ps of hold at FF (9 endpoints) and -6.0 ps at
+TT. Its other checks passed (27 in all, among them routing, DRC on the 89
+of 442 windows drawn, LVS, IR drop, equivalence, the register-by-register
+comparison with the RTL, the ECO's frozen check, the bench on the final
+netlist and the die-area goal); `lock` had no lock folder beside the
+clone to compare, and `rebuilt` had no entries at that commit. The
+`make signoff` recipe stopped at the failed sign-off run, so the project's
+own checks other than the clock report did not run on run 11.
+`signoff/pending` lists the miss, and `runs/signoff.csv` holds run 11's
+figures.
+
+The cause of the hold miss is found: the port budgets' reference register,
+picked at the tree stage, arrived 13.5 ps after the routed mean at FF.
+The global-route stage and the ECO now pick it again as sign-off does
+(commit 919065c). That change was tried at global route on run 10's tree
+(54 hold buffers for 51 port endpoints) and has not been routed.
 
 All units are in at full size, the bench passes its eleven runs
-bit-exactly against the reference model, and the flow runs from synthesis
-to GDS at 1.0 GHz. The ECO stage swaps cells for their twins of another
-threshold voltage only, so that no wire moves; an ECO that adds cells is
-not available (`runs/06_names_and_eco.rst` says why).
-
-The RTL is frozen at commit 3f83da2, which moved the adder-tree level
-functions into `dfe_pkg`; later commits change only the flow, the checks
-and the documents. Figures below come from that RTL and from the runs
-named in `runs/`.
+bit-exactly against the reference model, and the bank schedule proof
+shows that no converter beat is ever dropped. The RTL is frozen at commit
+3f83da2; later commits change only the flow, the checks and the
+documents.
 
 ## Targets and results
 
+Run 9 is the last layout on which the whole `signoff run` was made. Runs
+10 and 11 name the checks that were run on them.
+
 | Target (specification) | Bound | Measured | Where from |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | WNS +10.4 ps (extracted, run 9 after the ECO); -55.5 ps routed before it | `signoff run`, slack |
-| Hold at FF, 10 ps uncertainty | 0 ps | +5.1 ps (run 9) | `signoff run`, slack |
-| Slew and capacitance | Liberty | no pin over; worst slew 303.5 ps at SS against 320 ps (run 9) | `signoff run`, electrical |
-| Register clock-pin slew at TT | 60 ps | 58.3 ps (run 9) | `signoff run`, clocks |
-| Listen-mode context change | 64 cycles | 38 | bench `test=workload`, `FIGURE context_change_cycles` |
-| Switch request to first wide output | 2,048 cycles | 1,085 | bench, `FIGURE switch_cycles` |
-| Three listen links a bank | 960 cycles | 882 | bench, `FIGURE listen_bank_cycles` |
-| Dropped samples at 2.0 GS/s | 0 | 0 | bench, `FIGURE dropped_samples` |
-| Synthesized cells | 102,000 (1.5 x 68,000) | 90,374 | `signoff run`, size (run 9) |
-| SLVT share of cells | 25% | 0.4% (352 of 94,559 cells) | `scripts/cell_share.py` on the final database (run 9) |
-| Starting utilization | 46% | 46.1% (cells and macros over the core, after snapping the outline to the grid) | `scripts/check_floorplan.py` (run 9) |
-| Outline | 1.6:1 | 250.56 x 157.68 um core (1.59:1) | run 9 |
-| Pin edges, M7 reservation, chains | specification | held on the routed design, every signal wire read | `make check-layout` (run 9) |
-| Detailed routing | no marker | 0 markers after 6 passes | run 9 |
-| Static IR drop | 3% a rail | 2.11% (14.8 mV), fed at 63 points on the M7 straps of each rail | `signoff run`, ir (run 9) |
-| Port budgets, exceptions, constrained endpoints | limits file | pass | `signoff run` (run 9) |
-| Line and branch coverage | 90% | 99.0% and 98.3% | `signoff run`, coverage |
-| Mutants caught | 26 of 30, 14 of 20 | pass | `signoff run`, mutants |
-| Bench on gate-level netlists | every run | 22 of 22 pass on the synthesized and final netlists | `signoff run`, gatesim (run 9) |
-| Scan shift through all nine chains | every chain | pass on the final netlist | `scripts/scan_shift.py` (run 9) |
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | run 11: +17.5 ps (no setup swap in its ECO); run 10: +18.6 ps; run 9: +10.4 ps after its ECO, -55.5 ps before | `signoff run`, slack |
+| Hold at FF, 10 ps uncertainty | 0 ps | run 10: -16.1 ps (10 endpoints, port inputs); run 11: -17.7 ps (9 endpoints); run 9: +5.1 ps | `signoff run`, slack |
+| Slew and capacitance | Liberty | run 11: no pin over, routed before and after the ECO; run 9: worst 303.5 ps at SS against 320 ps | `signoff run`, electrical |
+| Register clock-pin slew at TT | 60 ps | run 10: 65.1 ps on 5 of 12,219 pins; run 11: 53.0 ps; run 9: 58.3 ps | `signoff run`, clocks |
+| Clock tree budget (clk, extracted, SS / FF) | insertion 550 / 360 ps, skew 100 / 100 ps | run 11: 489.4 / 304.9 ps, skew 74.3 / 61.8 ps (within); run 9: 539.4 / 358.6 ps, skew 113.5 / 95.4 ps (over) | `scripts/clock_report.tcl` |
+| Die area (goal) | 41,291 um2 | 41,290.6 um2 (254.88 x 162.00 um, fixed) | `signoff run`, goals (run 11) |
+| Pin plan | every pin at its planned track | 228 of 228 on the trial's tree database (run 10's placement) | `scripts/check_floorplan.py` |
+| Listen-mode context change | 64 cycles | 38 on the RTL, 38 on run 11's final netlist | bench `test=workload`, `FIGURE context_change_cycles`; gatesim |
+| Switch request to first wide output | 2,048 cycles | 1,085 on the RTL, 1,085 on run 11's final netlist | bench, `FIGURE switch_cycles`; gatesim |
+| Three listen links a bank | 960 cycles | 882 on the RTL, 882 on run 11's final netlist | bench, `FIGURE listen_bank_cycles`; gatesim |
+| Dropped samples at 2.0 GS/s | 0 | 0 on the RTL, 0 on run 11's final netlist | bench, `FIGURE dropped_samples`; gatesim |
+| Synthesized cells | 102,000 (1.5 x 68,000) | 90,374 (runs 9 to 11, the same netlist) | `signoff run`, size (run 9) |
+| SLVT share of cells | 25% | 0.4% (352 of 94,559 cells, run 9) | `scripts/cell_share.py` |
+| Starting utilization | 46% | 46.1% (cells and macros over the fixed core) | `flow/floorplan.py`, `scripts/check_floorplan.py` |
+| Detailed routing | no marker | run 11: 0 markers after 5 passes, 37.2 GB at 12 threads; run 10: 0 after 5, 1 h 21 min | flow, `signoff run`, routing |
+| Static IR drop | 3% a rail | pass (run 11, 90.2 mW at TT); 2.11% (14.8 mV) in run 9, fed at 63 points on the M7 straps of each rail | `signoff run`, ir |
+| Line and branch coverage | 90% | 98.7% and 98.1% | `signoff run --only bench,coverage,mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors argued in the specification | `signoff run`, mutants |
+| Bench on gate-level netlists | every run | 22 of 22 pass on the synthesized and final netlists (run 11) | `signoff run`, gatesim |
+| Scan shift through all nine chains | every chain | pass on the final netlist (run 9) | `scripts/scan_shift.py` |
 
 ## Using the repository
 
