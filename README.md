@@ -9,7 +9,7 @@ ASAP7 hard macro, `fluting_dfe`, clocked at 1.0 GHz, with eight SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run 9 after its ECO (`make picture`): the two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, pins by edge. Runs 10 and 11 keep the floorplan and place every pin by the pin plan.*
+*Routed layout of run 11 (the script of `make picture`, on the routed database before the ECO, which moves no wire): the two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, and every pin at its place in the pin plan.*
 
 ## Status
 
@@ -58,8 +58,8 @@ documents.
 
 ## Targets and results
 
-Run 9 is the last layout on which the whole `signoff run` was made. Runs
-10 and 11 name the checks that were run on them.
+Run 9 is the last layout that passed the whole `signoff run`. Run 11's
+whole run failed `slack` alone, and run 10 ran `slack` and `clocks` only.
 
 | Target (specification) | Bound | Measured | Where from |
 |---|---|---|---|
