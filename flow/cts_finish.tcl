@@ -43,6 +43,29 @@ proc free_leaves {block} {
     return $leaves
 }
 
+# The buffer that drives a leaf net, or NULL
+proc leaf_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return NULL
+}
+
+# A buffer like a leaf buffer, on the same input net, placed at x y, with
+# a clock net of its own for the pins that leave the leaf
+proc sibling_buffer {block leaf_buffer buffer_name net_name x y} {
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $buffer_name]
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 # Hang each SRAM clock pin on the nearest free leaf of its clock
 set leaves [free_leaves $block]
 set ::sram_clock_buffers {}
@@ -73,22 +96,12 @@ foreach entry $::sram_clock_pins {
     # at SS, and 18.8 ps with the pin on a buffer of its own. The buffer
     # shares the leaf buffer's input net, so the pin stays within about 10 ps
     # of the leaf's registers.
-    set leaf_net [lindex $best 1]
-    set leaf_buffer NULL
-    foreach term [$leaf_net getITerms] {
-        if {[$term isOutputSignal]} {
-            set leaf_buffer [$term getInst]
-        }
-    }
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clkbuf_[llength $::sram_clock_buffers]]
-    set net [odb::dbNet_create $block sram_clknet_[llength $::sram_clock_buffers]]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
+    set leaf_buffer [leaf_driver [lindex $best 1]]
     lassign [$leaf_buffer getLocation] leaf_x leaf_y
-    $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
-    $buffer setPlacementStatus PLACED
+    set index [llength $::sram_clock_buffers]
+    set buffer [sibling_buffer $block $leaf_buffer sram_clkbuf_$index sram_clknet_$index \
+        [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]]
+    $pin connect [[$buffer findITerm Y] getNet]
     lappend ::sram_clock_buffers $buffer
     puts "cts: [$inst getName] clocked from [$buffer getName] beside [$leaf_buffer getName], [format %.1f [ord::dbu_to_microns [lindex $best 0]]] um away"
 }
@@ -606,15 +619,6 @@ proc leaf_root {net} {
     return ""
 }
 
-proc leaf_driver {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getInst]
-        }
-    }
-    return NULL
-}
-
 proc leaf_time {net} {
     foreach term [$net getITerms] {
         if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK"} {
@@ -692,29 +696,34 @@ puts "cts: $rehomed far clock pins moved to a nearer leaf of their branch"
 # 68 um from their leaf buffer.
 set split 0
 dict for {name registers} $stranded {
-    set leaf_buffer [leaf_driver [$block findNet $name]]
-    set far_net [odb::dbNet_create $block far_clknet_$split]
-    $far_net setSigType CLOCK
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] far_clkbuf_$split]
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$buffer findITerm Y] connect $far_net
     set sum_x 0
     set sum_y 0
     foreach inst $registers {
-        set clock [$inst findITerm CLK]
-        $clock disconnect
-        $clock connect $far_net
         lassign [$inst getLocation] x y
         incr sum_x $x
         incr sum_y $y
     }
-    $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
-    $buffer setPlacementStatus PLACED
+    set buffer [sibling_buffer $block [leaf_driver [$block findNet $name]] far_clkbuf_$split far_clknet_$split \
+        [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]]
+    foreach inst $registers {
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        $clock connect [[$buffer findITerm Y] getNet]
+    }
     puts "cts: [llength $registers] far clock pins of $name on [$buffer getName]"
     incr split
 }
 puts "cts: $split leaves gave their far clock pins a buffer of their own"
 estimate_parasitics -placement
+
+# Read the constraints again on the finished tree
+# The port budgets count from a reference register that at_mean_arrival
+# picks when the constraints are read. Picked above, before the delay
+# buffers were bypassed and registers moved, run 10's reference arrived
+# 15.5 ps after the mean at FF by the end of this stage (13.5 ps after
+# routing), so the port paths were repaired short, and sign-off, which
+# picks again, read -16.1 ps of hold from sw_wide to u_control.request_wide.
+source $::env(FUNC_SDC)
 
 # Repair setup and hold at both corners
 # The platform bars the HB delay cells with every other weak cell. Hold

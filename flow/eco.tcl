@@ -28,8 +28,8 @@ foreach corner $::env(CORNERS) {
 }
 
 # Pick the port budgets' reference register again on the routed wires, as
-# sign-off does. The saved constraints keep the one that the global-route
-# stage picked, whose arrival can drift from the routed mean.
+# sign-off does. The saved constraints keep the one that the tree stage
+# picked on the placement estimate, which drifted 2 ps by routing in run 10.
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 
