@@ -445,8 +445,9 @@ settings (``flow/cts_prepare.tcl``, ``flow/cts_finish.tcl``):
   routed slew most at such pins. The far pins that no such leaf can take
   go on a buffer of their own at their centre, which shares the leaf
   buffer's input net, as the SRAM clock pins do.
-- The constraints are read again with the tree built, and setup and hold are
-  repaired at both corners. Hold repair may use the HB delay cells, one of
+- The constraints are read again once the tree is final, so that the port
+  budgets count from a register at the finished tree's mean arrival, and
+  setup and hold are repaired at both corners. Hold repair may use the HB delay cells, one of
   which covers an SRAM input's 50 ps of hold.
 - After routing, the ECO stage (``flow/eco.tcl``) swaps cells for their
   twins of another threshold voltage along the worst setup and hold paths

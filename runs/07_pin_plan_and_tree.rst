@@ -206,16 +206,21 @@ the project's own checks and the power figures did not run on run 11.
 Port hold for the next run
 --------------------------
 
-The global-route stage now picks the reference register again on its own
-estimate and repairs hold against it (``flow/global_route_finish.tcl``),
-and the ECO picks it again on the routed wires (``flow/eco.tcl``), as
-sign-off does. On run 10's tree (the trial's database, three threads) the
-global-route stage then found 51 endpoints short of hold against the new
-reference, most of them converter inputs (worst -4.2 ps at
-``u_buffer.beat_data[29]``), and repaired them with 54 hold buffers to the
-10 ps margin, with setup unchanged at +31.0 ps. How much of the drift
-remains after routing is not known until a run is routed with the change
-(commit 919065c).
+Commit 919065c picked the reference register again at the end of the
+global-route stage and repaired hold against it. On run 10's tree it found
+51 endpoints short of hold (worst -4.2 ps at ``u_buffer.beat_data[29]``)
+and repaired them with 54 hold buffers. A reading of run 10's tree database
+then showed the drift was already there at the end of the tree stage: on
+the placement estimate the tree stage's reference
+(``u_datapath.u_stage1.g_tree[6].g_term[1].field[8]``) arrived 15.5 ps
+after the mean at FF (303.3 against 287.8 ps), and 13.5 ps after routing.
+The tree stage had picked it when it first read the constraints, before it
+bypassed delay buffers and moved registers. So the tree stage now reads the
+constraints again once the tree is final, ahead of its repair, the global
+route stage no longer repairs hold twice, and the ECO picks the reference
+again on the routed wires, as sign-off does (commit 1c636bd). A tree
+stage with this change ran on run 10's placement (three threads in a scratch folder: it ran without error, kept the SRAM and far-pin buffers, and took 211 hold buffers as run 11 did; the new reference's arrival was not read); no layout
+has been routed with it.
 
 Results
 -------
@@ -258,8 +263,8 @@ Not run or not checked
 - The whole ``signoff run`` was made on run 11 only. On run 10 only
   ``slack`` and ``clocks`` ran (``--only slack,clocks`` on the ECO's
   layout), and run 10 was stopped before its views.
-- The port-hold fix (commit 919065c) ran at global route on run 10's
-  tree only; no layout has been routed with it.
+- The port-hold fix (commit 1c636bd) ran through the tree stage on
+  run 10's placement only; no layout has been routed with it.
 - The own checks other than the clock report (func, SS, TT and FF, on
   the routed layout before the ECO) and the power figures were not run on
   runs 10 and 11. DRC covered the 89 of 442 windows that sign-off draws.

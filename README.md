@@ -44,11 +44,14 @@ own checks other than the clock report did not run on run 11.
 `signoff/pending` lists the miss, and `runs/signoff.csv` holds run 11's
 figures.
 
-The cause of the hold miss is found: the port budgets' reference register,
-picked at the tree stage, arrived 13.5 ps after the routed mean at FF.
-The global-route stage and the ECO now pick it again as sign-off does
-(commit 919065c). That change was tried at global route on run 10's tree
-(54 hold buffers for 51 port endpoints) and has not been routed.
+The cause of the hold miss is found: the tree stage picked the port
+budgets' reference register before it bypassed delay buffers and moved
+registers, and by the end of the stage that register arrived 15.5 ps after
+the mean at FF (13.5 ps after routing), so the port paths were repaired
+short. The tree stage now reads the constraints again on the finished
+tree, and the ECO picks the reference again on the routed wires, as
+sign-off does (commit 1c636bd). That change ran through the tree stage
+on run 10's placement and has not been routed.
 
 All units are in at full size, the bench passes its eleven runs
 bit-exactly against the reference model, and the bank schedule proof
