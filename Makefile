@@ -131,18 +131,24 @@ RUN ?=
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff release drc-seeds own-checks scan-shift xcheck cell-share clock-report check-layout picture
+# A failed sign-off run still lets the own checks and the power figures run,
+# so that a failing layout is read in full; the target then fails.
 signoff: eco
 	@test -n "$(RUN)" || { echo "signoff: name the run, as in make signoff RUN='run 10'"; exit 1; }
 	$(MAKE) --no-print-directory views
-	signoff run signoff/fluting_dfe.toml $(SIGNOFF_FLAGS) --out build/signoff/fluting_dfe
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory power-report POWER_RUN='$(RUN)'
+	status=0; \
+	signoff run signoff/fluting_dfe.toml $(SIGNOFF_FLAGS) --out build/signoff/fluting_dfe || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory power-report POWER_RUN='$(RUN)' || status=1; \
+	exit $$status
 
 # Release: the same run under the release bars, where nothing may be open,
 # and the DRC check on further draws of the die's windows
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='--release --record'
-	$(MAKE) --no-print-directory drc-seeds
+	status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='--release --record' || status=1; \
+	$(MAKE) --no-print-directory drc-seeds || status=1; \
+	exit $$status
 
 # Each draw samples other windows of the die, in a folder of its own
 DRC_SEEDS ?= 1 2 3 4
