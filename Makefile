@@ -130,7 +130,7 @@ RUN ?=
 # The whole sign-off run records its figures in runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff release drc-seeds own-checks scan-shift xcheck cell-share clock-report check-layout picture
+.PHONY: signoff release drc-seeds drc-windows own-checks scan-shift xcheck cell-share clock-report check-layout picture
 # A failed sign-off run still lets the own checks and the power figures run,
 # so that a failing layout is read in full; the target then fails.
 signoff: eco
@@ -156,6 +156,15 @@ drc-seeds:
 	for seed in $(DRC_SEEDS); do \
 	    signoff run signoff/fluting_dfe.toml --only drc --seed $$seed --out build/signoff/drc_seed_$$seed || exit 1; \
 	done
+	$(MAKE) --no-print-directory drc-windows
+
+# Which of the die's windows the whole run's draw and the further draws
+# passed, and which none of them checked
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+drc-windows:
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "drc-windows: set KLAYOUT_PYTHON to a Python with the klayout module"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py build/signoff/fluting_dfe $(addprefix build/signoff/drc_seed_,$(DRC_SEEDS)) \
+	    --out build/signoff/drc_windows.txt
 
 own-checks: scan-shift xcheck cell-share clock-report check-layout
 
