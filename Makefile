@@ -142,11 +142,13 @@ signoff: eco
 	$(MAKE) --no-print-directory power-report POWER_RUN='$(RUN)' || status=1; \
 	exit $$status
 
-# Release: the same run under the release bars, where nothing may be open,
-# and the DRC check on further draws of the die's windows
+# Release: the same run under the release bars, where nothing may be open
+# and the figures must lie within 2% of runs/signoff.csv, which the
+# layout's own whole run (make signoff) records, and the DRC check on
+# further draws of the die's windows
 release:
 	status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='--release --record' || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='--release' || status=1; \
 	$(MAKE) --no-print-directory drc-seeds || status=1; \
 	exit $$status
 
