@@ -167,6 +167,16 @@ proc run {} {
     cd $root
     source $sdc
     cd $here
+    # OpenSTA passes no clock edge through a clock gate whose SE is held at
+    # 1 by case analysis, and shift mode holds scan_en, which drives every
+    # gate's SE, at 1: the release run's report found no latency at the
+    # 7,138 registers behind the gates. The gates' clock arcs are the same
+    # with SE free, so the report lifts that case analysis for its
+    # latencies and slews; the shift mode's data paths are sign-off's.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+        say "scan_en left free, so that clock edges pass the clock gates"
+    }
     set_propagated_clock [all_clocks]
     sta::worst_slack_cmd max
     sta::worst_slack_cmd min
