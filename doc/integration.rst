@@ -10,11 +10,11 @@ constraints and power figures. The ports and their protocols are specified
 in the Fluting-DFE interface document. This guide gives what you need to
 place, feed, clock and time the block.
 
-The views under ``views/`` and the pin table are from run 11's final
-layout after its ECO, the first layout with the fixed pin plan; the
-outline, the pins and the M7 bands no longer change from run to run. The
-power figures are from run 9. Each figure below names its run. Neither run
-11 nor its views are signed off (see Known limits and open items).
+The views under ``views/``, the pin table and the power figures are from
+run 12's final layout after its ECO, the layout of release 1.0, which is
+signed off (``runs/08_port_hold_and_release.rst``). The outline, the pins
+and the M7 bands are fixed by the pin plan and the same since run 10.
+Each figure below names its run.
 
 Outline and pins
 ----------------
@@ -71,8 +71,9 @@ Feed them from M8 straps that cross the block over the M7 straps, with
 V7 vias onto every strap of the strap's own net. The block's static drop
 was computed with each M7 strap fed at y = 30, 80 and 130 um, 63 points a
 rail: put a VDD and a VSS M8 strap next to each of those heights. At
-that feed the drop of run 9 was 2.11% on VDD (14.8 mV) and 2.09% on VSS,
-against the specification's 3%, at the workload's power of 91.6 mW at TT
+that feed the drop of run 12 was 2.11% on VDD (14.8 mV) and 2.08% on VSS
+(14.6 mV), against the specification's 3%, at the workload's power of
+90.2 mW at TT
 (the SRAM macros counted with the power that the drop analysis assumes,
 see Power). Your own grid's drop down to those points comes on top.
 
@@ -96,18 +97,18 @@ the arrival of the clock at the block's registers after its pin:
 =========== ====== ========= ========= ========= ============
 Clock       Corner Earliest  Latest    Mean      Spread
 =========== ====== ========= ========= ========= ============
-``clk``     SS     378.8 ps  453.0 ps  409.6 ps  74.2 ps
-``clk``     FF     230.7 ps  292.5 ps  262.8 ps  61.8 ps
-``reg_clk`` SS     125.2 ps  139.5 ps  133.0 ps  14.3 ps
-``reg_clk`` FF     79.2 ps   82.4 ps   81.2 ps   3.3 ps
+``clk``     SS     378.1 ps  453.9 ps  409.5 ps  75.8 ps
+``clk``     FF     230.1 ps  294.0 ps  262.6 ps  63.9 ps
+``reg_clk`` SS     125.5 ps  139.9 ps  133.2 ps  14.4 ps
+``reg_clk`` FF     79.5 ps   82.8 ps   81.4 ps   3.3 ps
 =========== ====== ========= ========= ========= ============
 
-These are the 12,124 ``clk`` and 95 ``reg_clk`` registers of run 11,
+These are the 12,124 ``clk`` and 95 ``reg_clk`` registers of run 12,
 timed from the pins with no driver, each register at the midpoint of its
 early and late arrival. The timing models carry the tree as their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The project's
 clock report, which keeps the port's BUFx4 driver ahead of the tree as
-sign-off does, reads 446.7 ps for the ``clk`` mean at SS on the same
+sign-off does, reads 446.6 ps for the ``clk`` mean at SS on the same
 layout.
 
 The block was signed off with 30 ps of setup and 10 ps of hold
@@ -184,14 +185,14 @@ Chain Clock   Length
 8     reg_clk 93
 ===== ======= =======
 
-The lengths are run 11's, the same as run 9's. Shift at 100 MHz on both clocks (the ``shift``
+The lengths are run 12's, the same as run 9's. Shift at 100 MHz on both clocks (the ``shift``
 mode, 10 ns) with ``scan_en`` high, which also opens every clock gate.
 Hold ``scan_en`` at 0 in functional operation: the functional mode is
 timed with it at 0.
 
 The top level needs no shift-mode timing model. The block's models are
 written for ``func``, and models written with the ``shift`` constraints
-give the same arcs (in run 9 within 0.15 ps at FF and 0.0003 ps at SS), so
+give the same arcs (in run 12 within 0.19 ps at FF and 0.0005 ps at SS), so
 you time the scan ports in shift mode with the functional models and the
 ``shift`` boundary constraints. ``views.py`` writes both and stops if they
 ever differ by more than 0.5 ps.
@@ -222,9 +223,10 @@ The SRAM macros are the kit's models, whose Liberty gives each one a
 fixed clock-pin energy and 0.129 mW of leakage at every corner, so their
 figure does not change with access or corner. The drop analysis adds the
 power that the limits file assumes for each macro (the Assumed column,
-26.0 mW in all) to that figure, which is how sign-off reads 91.56 mW at
-TT: 65.56 mW of the design and 26.0 mW assumed. The table's 65.51 mW at TT
-is 0.09% lower, because 1,408 of the 332,331 pins (0.42%) take no
+26.0 mW in all) to that figure, which is how sign-off reads 90.21 mW at
+TT in run 12: 64.21 mW of the design and 26.0 mW assumed. The table's
+64.15 mW at TT is 0.1% lower, because 1,408 of the 331,708 pins (0.42%)
+take no
 activity when the flow's database, which keeps its modules, is read in
 place of sign-off's flat one.
 
@@ -288,12 +290,22 @@ Known limits and open items
 - The idle figures are bounds from the timer, not a simulation with
   ``adc_valid`` low.
 - The SRAMs' power is that of the kit's models (see Power).
-- The views are from run 11's final layout, which is not signed off:
-  timed from its pins, the FF model's session read -17.8 ps of hold at
-  FF on the shortest port path (from ``sw_wide`` to
-  ``u_control.request_wide``), like run 10's sign-off miss of -16.1 ps. The pin table and the LEF's
-  pins and bands hold for every later layout; the timing models and the
-  power figures will change with the layout that is signed off.
-- Run 11's GDS passed the kit's DRC deck on the 89 windows of the die
-  that the sign-off run draws, of 442; the other windows were not checked
-  (``make drc-seeds`` draws others and was not run).
+- Hold inside the block is thin at FF: +0.9 ps in run 12's sign-off, on
+  a scan path into the context memory's load register
+  (``u_datapath.u_context.near_load_data[121]``), whose only cell, the
+  launching flop ``u_datapath.mask_q[3]``, the ECO swapped one
+  threshold-voltage step slower (its one pass makes one step a cell). The
+  block is signed off
+  with 10 ps of hold uncertainty, but the paths inside it keep no margin
+  beyond that for a flat top-level timing whose extraction or derates
+  differ from the block's own.
+- Run 12's GDS passed the kit's DRC deck on the windows that the sign-off
+  run and the release's further draws checked: 236 of the 442 windows in
+  five draws (the run's own and seeds 1 to 4). The other 206 windows
+  were never checked; the release record lists them.
+- The layout does not repeat bit for bit between two clean clones: run
+  13, a second clone of run 12's commit, matched it through global route
+  and then read another first detailed-routing pass (30,121 markers
+  against 29,707). A rebuild of the block from its commit therefore gives
+  an equivalent but not an identical layout, and views that sign-off's
+  ``rebuilt`` check would not match to the letter.

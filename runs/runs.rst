@@ -9,11 +9,13 @@ named, for runs that were stopped before the router finished. Run 9's
 routed row is the flow's final report (OpenROAD's extraction) before the
 ECO; its final row is the sign-off command's, on the ECO's layout. Run
 10's routed row is the flow's, and its ECO row is the sign-off command's
-``slack`` check alone. Run 11's final row is the whole sign-off run's.
+``slack`` check alone. Run 11's and run 12's final rows are the whole
+sign-off run's. Run 13, a second clean clone of run 12's commit, was
+killed for memory in its first detailed-routing pass.
 
-=== ============================== ============== ============ ====== ======= ======== =============== ============= ======================
+=== ============================== ============== ============ ====== ======= ======== =============== ============= ============================
 Run What changed                   Stage          WNS ps       TNS ps Hold ps Overflow DRC markers     Cell area um2 Record
-=== ============================== ============== ============ ====== ======= ======== =============== ============= ======================
+=== ============================== ============== ============ ====== ======= ======== =============== ============= ============================
 1   first synthesis, 7-tap stage 1 synthesis      \-           \-     \-      \-       \-              13,295        01_first_synthesis.rst
 2   SLVT out of mapping            placement      +114.5       0      \-      \-       \-              14,083        02_first_placement.rst
 3   3-tap stage 1, clock tree      clock tree     +39.0        0      -17     \-       \-              14,246        03_clock_tree.rst
@@ -28,4 +30,7 @@ Run What changed                   Stage          WNS ps       TNS ps Hold ps Ov
 \   RC, fanout 32, ECO timer       ECO            +18.6        0      -16.1   0        0               \-            07_pin_plan_and_tree.rst
 11  far clock pins on own buffer   routed         +17.5        0      -11.8   0        0               \-            07_pin_plan_and_tree.rst
 \                                  ECO (final)    +17.5        0      -17.7   0        0               14,070 final  07_pin_plan_and_tree.rst
-=== ============================== ============== ============ ====== ======= ======== =============== ============= ======================
+12  port reference after the tree  routed         +15.5        0      -7.2    0        0               \-            08_port_hold_and_release.rst
+\                                  ECO (final)    +15.5        0      +0.9    0        0               14,070 final  08_port_hold_and_release.rst
+13  second clone of run 12         detailed route \-           \-     \-      0        30,121 (pass 0) \-            08_port_hold_and_release.rst
+=== ============================== ============== ============ ====== ======= ======== =============== ============= ============================

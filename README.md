@@ -9,49 +9,50 @@ ASAP7 hard macro, `fluting_dfe`, clocked at 1.0 GHz, with eight SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run 11 (the script of `make picture`, on the routed database before the ECO, which moves no wire): the two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, and every pin at its place in the pin plan.*
+*Routed layout of run 12, the layout of release 1.0 (the script of `make picture`, on the ECO's final database): the two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, and every pin at its place in the pin plan.*
 
-## Status
+## Status: Release 1.0
 
-The block is not signed off on its newest layout. Run 9's layout was
-signed off (`SIGNOFF PASS`, `runs/06_names_and_eco.rst`), but its outline
-and pins followed each synthesis, its clock figures were estimates, and
-its routed design met timing only after the ECO patched 55.5 ps of setup.
-The flow now fixes the outline and every pin (`flow/pin_plan.py`), builds a
-clock tree without the surplus delay that caused run 9's hold buffers,
-estimates global-route wires from run 9's extraction, repairs slew again
-after timing repair, and reads timing correctly inside the ECO
-(`runs/07_pin_plan_and_tree.rst`).
+Release 1.0 is commit c282a06. On it, `make release RUN='run 12'` ended
+`SIGNOFF PASS` under the release bars: `signoff run --release` passed 31
+checks (antenna, levels and faults had nothing to judge), with
+`signoff/pending` empty, the committed views equal to those rebuilt from
+the final layout, and every figure within 2% of `runs/signoff.csv`. The
+layout is run 12's: `make signoff RUN='run 12'` from a clean checkout of
+commit 88dc7e1 with an empty `build/`, the flow of the fixed outline and
+pin plan, the tree without surplus delay, the route estimate from
+extraction and the tree stage's second reading of the port budgets.
 
-Runs 10 and 11 ran that flow from a clean checkout with an empty `build/`
-(`make signoff RUN='run N'`). Run 10 (commit ac5ad07) routed with +18.6 ps
-of setup before its ECO, no slew or capacitance pin over and no router
-marker. Sign-off's `slack` and `clocks` checks on its ECO's layout failed:
-hold -16.1 ps at FF on the port path from `sw_wide` to
-`u_control.request_wide` (10 endpoints), and 65.1 ps of clock-pin slew at
-TT on five packer registers far from their leaf buffer, against 60 ps.
-Run 11 (commit a5d9b38) gives far clock pins a buffer of their own: its
-whole `signoff run` passed `clocks` (worst register clock-pin slew 53.0 ps
-at TT) and every other check it reached except `slack`, which failed on
-the same port path, -17.7 ps of hold at FF (9 endpoints) and -6.0 ps at
-TT. Its other checks passed (27 in all, among them routing, DRC on the 89
-of 442 windows drawn, LVS, IR drop, equivalence, the register-by-register
-comparison with the RTL, the ECO's frozen check, the bench on the final
-netlist and the die-area goal); `lock` had no lock folder beside the
-clone to compare, and `rebuilt` had no entries at that commit. The
-`make signoff` recipe stopped at the failed sign-off run, so the project's
-own checks other than the clock report did not run on run 11.
-`signoff/pending` lists the miss, and `runs/signoff.csv` holds run 11's
-figures.
+How the release run was made, plainly: it ran in run 12's checkout, moved
+to c282a06, which adds run 12's views, its record and the empty pending
+list and changes no stage input, so every stage was skipped as unchanged
+and only the views, the sign-off run, the own checks, the power figures
+and the DRC draws ran again. A single run from a clean checkout with an
+empty `build/` to the release verdict was tried (run 13) and did not
+finish: the kernel killed its detailed router for memory when run 12's
+sign-off run started beside it, and its first routing pass had already
+read another marker count than run 12's (30,121 against 29,707), so the
+flow does not repeat a layout bit for bit between two checkouts, and a
+fresh rebuild would not match the committed timing views to the letter.
 
-The cause of the hold miss is found: the tree stage picked the port
-budgets' reference register before it bypassed delay buffers and moved
-registers, and by the end of the stage that register arrived 15.5 ps after
-the mean at FF (13.5 ps after routing), so the port paths were repaired
-short. The tree stage now reads the constraints again on the finished
-tree, and the ECO picks the reference again on the routed wires, as
-sign-off does (commit 1c636bd). That change ran through the tree stage
-on run 10's placement and has not been routed.
+What is closed: the outline and the pin plan are fixed and held on the
+final layout; the clock tree is within its budget on extracted
+parasitics (below); the routed design met setup (+15.5 ps) with no slew
+pin over before the ECO, which made 29 hold swaps and nothing else; the
+ECO's timer agrees with sign-off's (hold at FF +0.9 ps in the ECO's
+session, +0.911 ps in sign-off);
+the hand-off views are built by `make views`, committed and compared;
+`doc/integration.rst` and the power table are written from run 12.
+
+What is open or limited, each also in `doc/integration.rst`:
+- hold at FF is +0.9 ps on one scan path (`u_datapath.mask_q[3]` to
+  `u_datapath.u_context.near_load_data[121]`), thin for a flat top-level
+  timing;
+- DRC: DRCSTATUS
+- the timing models carry no derate (`write_timing_model` leaves it out);
+- the layout does not repeat bit for bit between checkouts (above);
+- the formal harness repeats the top level's wiring of the buffer,
+  control and registers.
 
 All units are in at full size, the bench passes its eleven runs
 bit-exactly against the reference model, and the bank schedule proof
@@ -61,31 +62,37 @@ documents.
 
 ## Targets and results
 
-Run 9 is the last layout that passed the whole `signoff run`. Run 11's
-whole run failed `slack` alone, and run 10 ran `slack` and `clocks` only.
+All figures are run 12's final layout (the ECO's), the layout of release
+1.0, from the release run at commit c282a06 unless named otherwise
+(`runs/08_port_hold_and_release.rst`). Run 12 was made from a clean
+checkout of commit 88dc7e1 with an empty `build/` (`make signoff
+RUN='run 12'`); the release run repeated the sign-off run on that layout
+with the views and the record committed.
 
-| Target (specification) | Bound | Measured | Where from |
+| Target (specification) | Bound | Measured (run 12) | Where from |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | run 11: +17.5 ps (no setup swap in its ECO); run 10: +18.6 ps; run 9: +10.4 ps after its ECO, -55.5 ps before | `signoff run`, slack |
-| Hold at FF, 10 ps uncertainty | 0 ps | run 10: -16.1 ps (10 endpoints, port inputs); run 11: -17.7 ps (9 endpoints); run 9: +5.1 ps | `signoff run`, slack |
-| Slew and capacitance | Liberty | run 11: no pin over, routed before and after the ECO; run 9: worst 303.5 ps at SS against 320 ps | `signoff run`, electrical |
-| Register clock-pin slew at TT | 60 ps | run 10: 65.1 ps on 5 of 12,219 pins; run 11: 53.0 ps; run 9: 58.3 ps | `signoff run`, clocks |
-| Clock tree budget (clk, extracted, SS / FF) | insertion 550 / 360 ps, skew 100 / 100 ps | run 11: 489.4 / 304.9 ps, skew 74.3 / 61.8 ps (within); run 9: 539.4 / 358.6 ps, skew 113.5 / 95.4 ps (over) | `scripts/clock_report.tcl` |
-| Die area (goal) | 41,291 um2 | 41,290.6 um2 (254.88 x 162.00 um, fixed) | `signoff run`, goals (run 11) |
-| Pin plan | every pin at its planned track | 228 of 228 on the trial's tree database (run 10's placement) | `scripts/check_floorplan.py` |
-| Listen-mode context change | 64 cycles | 38 on the RTL, 38 on run 11's final netlist | bench `test=workload`, `FIGURE context_change_cycles`; gatesim |
-| Switch request to first wide output | 2,048 cycles | 1,085 on the RTL, 1,085 on run 11's final netlist | bench, `FIGURE switch_cycles`; gatesim |
-| Three listen links a bank | 960 cycles | 882 on the RTL, 882 on run 11's final netlist | bench, `FIGURE listen_bank_cycles`; gatesim |
-| Dropped samples at 2.0 GS/s | 0 | 0 on the RTL, 0 on run 11's final netlist | bench, `FIGURE dropped_samples`; gatesim |
-| Synthesized cells | 102,000 (1.5 x 68,000) | 90,374 (runs 9 to 11, the same netlist) | `signoff run`, size (run 9) |
-| SLVT share of cells | 25% | 0.4% (352 of 94,559 cells, run 9) | `scripts/cell_share.py` |
-| Starting utilization | 46% | 46.1% (cells and macros over the fixed core) | `flow/floorplan.py`, `scripts/check_floorplan.py` |
-| Detailed routing | no marker | run 11: 0 markers after 5 passes, 37.2 GB at 12 threads; run 10: 0 after 5, 1 h 21 min | flow, `signoff run`, routing |
-| Static IR drop | 3% a rail | pass (run 11, 90.2 mW at TT); 2.11% (14.8 mV) in run 9, fed at 63 points on the M7 straps of each rail | `signoff run`, ir |
-| Line and branch coverage | 90% | 98.7% and 98.1% | `signoff run --only bench,coverage,mutants` |
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | +15.5 ps, routed and after the ECO (no setup swap); run 9: -55.5 ps routed | `signoff run`, slack |
+| Hold at FF, 10 ps uncertainty | 0 ps | +0.9 ps after 29 hold swaps (-7.2 ps routed); +9.7 ps at TT, +14.7 ps at SS | `signoff run`, slack |
+| Slew and capacitance | Liberty | no pin over, routed and after the ECO | `signoff run`, electrical |
+| Register clock-pin slew at TT | 60 ps | 43.4 ps at `u_datapath.u_context.east_load_data[74]`; 0 of 12,219 pins over | `scripts/clock_report.tcl`; `signoff run`, clocks |
+| Clock tree budget (clk, extracted, SS / FF) | insertion 550 / 360 ps, skew 100 / 100 ps | SS: 490.3 ps max (446.6 mean), skew 75.9 ps; FF: 306.3 ps max (275.3 mean), skew 63.8 ps; the same in `shift` (within) | `scripts/clock_report.tcl` |
+| Die area (goal) | 41,291 um2 | 41,290.6 um2 (254.88 x 162.00 um, fixed) | `signoff run`, goals |
+| Pin plan | every pin at its planned track | 228 of 228 on the final layout, M7 bands clear of every routed wire | `scripts/check_floorplan.py` |
+| Listen-mode context change | 64 cycles | 38 on the RTL, 38 on the final netlist | bench `test=workload`, `FIGURE context_change_cycles`; gatesim |
+| Switch request to first wide output | 2,048 cycles | 1,085 on the RTL, 1,085 on the final netlist | bench, `FIGURE switch_cycles`; gatesim |
+| Three listen links a bank | 960 cycles | 882 on the RTL, 882 on the final netlist | bench, `FIGURE listen_bank_cycles`; gatesim |
+| Dropped samples at 2.0 GS/s | 0 | 0 on the RTL, 0 on the final netlist | bench, `FIGURE dropped_samples`; gatesim |
+| Synthesized cells | 102,000 (1.5 x 68,000) | 90,374 | `signoff run`, size |
+| SLVT share of cells | 25% | 0.33% (313 of 94,050 standard cells) | `scripts/cell_share.py` |
+| Starting utilization | 46% | 46.1% (cells and macros over the fixed core) | `flow/floorplan.py` |
+| Detailed routing | no marker | 0 markers after 7 passes, 1 h 15 min, 35.6 GB at 12 threads | flow, `signoff run`, routing |
+| Static IR drop | 3% a rail | 2.11% (14.8 mV) on VDD and 2.08% (14.6 mV) on VSS, fed at 63 points on the M7 straps of each rail | `signoff run`, ir |
+| DRC (kit deck) | no violation | 0 on DRCWIN | `signoff run`, drc; `make drc-seeds` |
+| Line and branch coverage | 90% | 98.7% and 98.1% | `signoff run`, coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors argued in the specification | `signoff run`, mutants |
-| Bench on gate-level netlists | every run | 22 of 22 pass on the synthesized and final netlists (run 11) | `signoff run`, gatesim |
-| Scan shift through all nine chains | every chain | pass on the final netlist (run 9) | `scripts/scan_shift.py` |
+| Bench on gate-level netlists | every run | 22 of 22 pass on the synthesized and final netlists | `signoff run`, gatesim |
+| Scan shift through all nine chains | every chain | pass on the final netlist: all nine chains shift their pattern (1,515 or 1,516 stages on `clk`, 93 on `reg_clk`) | `scripts/scan_shift.py` |
+| Power, workload window, TT | (none) | 90.21 mW in sign-off (64.21 mW of the design and 26.0 mW that the SRAMs are assumed); the table of `views/` gives 64.15 mW, by corner, domain and unit | `signoff run`, power; `make power-report` |
 
 ## Using the repository
 
@@ -104,6 +111,9 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make ci-place` | placement and its checks: constraints, macros, supplies, floorplan |
 | `make eco` | the routed ECO stage: threshold-voltage swaps for setup, slew and hold, and the GDS |
 | `make signoff RUN='run N'` | the layout to GDS and the ECO, the hand-off views, the whole `signoff run`, the project's own checks and the power figures of run N |
+| `make release RUN='run N'` | the same with `signoff run --release`, which compares the figures with `runs/signoff.csv` and allows nothing open, then `make drc-seeds` |
+| `make drc-seeds` | the `drc` check on four further draws of the die's windows, then `make drc-windows`: which windows passed and which were never checked |
+| `make power-report POWER_RUN='run N'` | the power table of `views/` from the sign-off run's activity and parasitics |
 | `make own-checks` | scan shift, four-state simulation, SLVT share, clock report on the extracted parasitics, routed floorplan and pin-plan check |
 | `make views` | GDS, LEF, SS and FF Liberty, netlists, parasitics and boundary SDCs of the final layout, and the LEF check |
 | `make test-formal` | the bank schedule proof (SymbiYosys) |
