@@ -22,12 +22,13 @@ How the runs were made
   its views with run 12's once those were committed. Its detailed routing
   was held stopped (SIGSTOP) while run 12's ran, since two routers do not
   fit in the machine's 48 GB together.
-- Release run: run 12's clone, moved to commit e25d57a, which adds run
-  12's views, empties ``signoff/pending`` and adds the DRC window summary
-  (no stage input changes), then ``make release RUN='run 12' CPUS=0-14``.
-  Every stage found its inputs unchanged and was skipped; the run rebuilt
-  the views, ran ``signoff run --release --record``, the own checks, the
-  power figures and the further DRC draws.
+- Release run: run 12's clone, moved to commit c282a06, which adds run
+  12's views and its ``runs/signoff.csv``, empties ``signoff/pending`` and
+  adds the DRC window summary (no stage input changes), then ``make
+  release RUN='run 12' CPUS=0-14``. Every stage found its inputs
+  unchanged and was skipped; the run rebuilt the views, ran ``signoff run
+  --release``, the own checks, the power figures and the further DRC
+  draws.
 
 So the release run's layout was made from a clean checkout with an empty
 ``build/`` in one command (run 12), but the release run itself reused that
@@ -70,8 +71,10 @@ The detailed router cleared its markers in seven passes (29,707, 5,023,
 3,624, 129, 8, 4, 4, 0) in 1 h 15 min with a peak of 35.6 GB, against
 five passes from 20,835 in run 11. Run 12 took fewer hold buffers at
 global route than run 11 (374 against 395), so the larger first count
-does not come from them; its cause was not looked for. Run 12's whole sign-off run, at commit 88dc7e1 with run 11's views
-still committed, read::
+does not come from them; its cause was not looked for.
+
+Run 12's whole sign-off run, at commit 88dc7e1 with run 11's views still
+committed, read::
 
     FAIL  slack        42 of 43 items passed, 376 s
             fail pending/*: nothing fails under the pending row fluting_dfe:slack: remove the row
@@ -96,7 +99,7 @@ connections, with byte-equal routing guides. Its detailed router's first
 pass then read 30,121 markers, against run 12's 29,707, so the flow's
 result does not repeat between two clones from the detailed router on;
 whether the connection order or the router's threads cause it was not
-found. At 13:35, with run 12's sign-off run starting beside it, the
+found. At 13:35, with run 12's views and sign-off run starting beside it, the
 kernel's out-of-memory killer stopped run 13's router at 36.0 GB. It was
 not run again: a second router would have had to wait for the release
 run's sign-off, and would not have ended within the session.
@@ -108,7 +111,8 @@ The first release try stopped at once::
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-since ``make release`` passed ``--release --record``. Commit c282a06
+at commit e25d57a, since ``make release`` passed ``--release --record``;
+its make was stopped in the own checks that followed. Commit c282a06
 commits run 12's ``runs/signoff.csv`` from its whole sign-off run and
 makes the release pass ``--release`` alone. The second try, at c282a06,
 read::
@@ -182,7 +186,48 @@ The register clock-pin slew is the per-pin report's worst at TT
 Because of that failure, ``make release`` ended with a failed status
 after its sign-off run passed; the release verdict is sign-off's.
 
-DRCDRAWS
+DRC on further draws
+--------------------
+
+The sign-off run's ``drc`` check runs the kit's deck on 89 of the die's
+442 windows of about 10 um. ``make drc-seeds`` ran the check again with
+``--seed`` 1 to 4, each in a folder of its own, and every draw passed (354
+to 379 s each). ``scripts/drc_windows.py`` then placed each drawn window on
+the die's grid from the extent of its clipped vias and wrote
+``build/signoff/drc_windows.txt``::
+
+    Die of 26 x 17 = 442 windows of 9.803 x 9.529 um (column 0 at the west edge, row 0 at the south edge)
+    fluting_dfe: 89 windows passed, 89 not in an earlier draw
+    drc_seed_1: 89 windows passed, 58 not in an earlier draw
+    drc_seed_2: 89 windows passed, 45 not in an earlier draw
+    drc_seed_3: 89 windows passed, 26 not in an earlier draw
+    drc_seed_4: 89 windows passed, 18 not in an earlier draw
+    distinct windows passed: 236 of 442; never checked: 206
+    never checked, by row (columns):
+      row  0 (y   0.00 to   9.53 um): 1 2 3 4 5 6 7 8 9 10 11 15 16 17 18 19 21 22 23 24 25
+      row  1 (y   9.53 to  19.06 um): 0 1 3 4 5 15 16 17 18 19 23 25
+      row  2 (y  19.06 to  28.59 um): 0 1 2 3 4 5 14 15 16 25
+      row  3 (y  28.59 to  38.12 um): 0 1 2 3 4 10 12 14 15 17 19
+      row  4 (y  38.12 to  47.65 um): 0 8 9 13 14 15 16 17 18 22
+      row  5 (y  47.65 to  57.18 um): 0 4
+      row  6 (y  57.18 to  66.71 um): 0 1 4 5 6 8 11 22
+      row  7 (y  66.71 to  76.24 um): 0 1 4 5 7 8 13 16
+      row  8 (y  76.24 to  85.76 um): 0 1 4 8 24
+      row  9 (y  85.76 to  95.29 um): 0 1 3 4 5 17 18 20 21 23 25
+      row 10 (y  95.29 to 104.82 um): 0 1 2 3 4 5 12
+      row 11 (y 104.82 to 114.35 um): 0 1 10 17 18 19
+      row 12 (y 114.35 to 123.88 um): 0 1 3 5 6 10 21 22 23 24 25
+      row 13 (y 123.88 to 133.41 um): 0 1 4 5 6 7 10 12 13 19 20 21 22 23 24 25
+      row 14 (y 133.41 to 142.94 um): 0 1 3 4 5 6 7 8 9 10 11 12 13 14 15 18 19 21 22 23 24 25
+      row 15 (y 142.94 to 152.47 um): 0 2 3 4 5 6 7 8 9 10 11 12 13 18 19 20 21 22 23 24 25
+      row 16 (y 152.47 to 162.00 um): 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 18 19 20 21 22 23 24 25
+
+So 236 distinct windows passed and 206 were never checked by any draw.
+Most of those lie along the north and south edges (rows 0 and 14 to 16)
+and in the six westmost columns, where the bank memories stand; how the
+check draws its windows was not read. On run 11's
+draw, the script failed on a copy with one window file removed and on a
+copy whose report read ``fail`` for the drc check.
 
 Views of release 1.0
 --------------------
@@ -230,3 +275,26 @@ eco        0:12:46   3.9              \-
 
 Run 12's route stage includes about 14 minutes of global route and fill; run 13's router
 stood stopped for 72 minutes of it.
+
+Known limits and open items
+---------------------------
+
+- The release run reused run 12's ``build/`` in the same checkout, moved
+  from 88dc7e1 to c282a06 with no stage input changed; no single run from
+  a clean checkout with an empty ``build/`` reached the release verdict.
+  Run 13, which was to be that run, was killed for memory, and its first
+  detailed-routing pass already differed from run 12's.
+- The flow repeats a layout bit for bit only up to global route (run 12
+  against run 13); the detailed router's result differs between clones.
+- Hold at FF is +0.9 ps on one scan path, thin for a flat top-level
+  timing; the ECO makes one threshold-voltage step a cell and one pass.
+- The release run's own clock report failed in ``shift`` mode (7,138
+  registers without latency, an OpenSTA limit at clock gates whose SE is
+  held at 1); it passed once fixed (commit 2e21b2e) on the same layout,
+  but not inside a ``make release``.
+- DRC: 206 of the die's 442 windows were never checked by any of the
+  five draws (above); 236 passed.
+- The timing models carry no derate (``doc/integration.rst``, Known
+  limits).
+- The formal harness of the bank schedule proof repeats the top level's
+  wiring of the buffer, control and registers.

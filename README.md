@@ -40,15 +40,21 @@ final layout; the clock tree is within its budget on extracted
 parasitics (below); the routed design met setup (+15.5 ps) with no slew
 pin over before the ECO, which made 29 hold swaps and nothing else; the
 ECO's timer agrees with sign-off's (hold at FF +0.9 ps in the ECO's
-session, +0.911 ps in sign-off);
-the hand-off views are built by `make views`, committed and compared;
+session, +0.911 ps in sign-off); the hand-off views are built by `make views`, committed and compared;
 `doc/integration.rst` and the power table are written from run 12.
 
-What is open or limited, each also in `doc/integration.rst`:
+What is open or limited (the release record,
+`runs/08_port_hold_and_release.rst`, lists each):
 - hold at FF is +0.9 ps on one scan path (`u_datapath.mask_q[3]` to
   `u_datapath.u_context.near_load_data[121]`), thin for a flat top-level
   timing;
-- DRC: DRCSTATUS
+- DRC: the kit's deck passed on 236 of the die's 442 windows in five
+  draws (the sign-off run's and seeds 1 to 4); the other 206 were never
+  checked (listed in the release record);
+- the release run's own clock report failed in `shift` mode (OpenSTA
+  passes no clock edge through a clock gate whose SE is held at 1); it
+  passes with commit 2e21b2e on the same layout, run outside `make
+  release`;
 - the timing models carry no derate (`write_timing_model` leaves it out);
 - the layout does not repeat bit for bit between checkouts (above);
 - the formal harness repeats the top level's wiring of the buffer,
@@ -75,7 +81,7 @@ with the views and the record committed.
 | Hold at FF, 10 ps uncertainty | 0 ps | +0.9 ps after 29 hold swaps (-7.2 ps routed); +9.7 ps at TT, +14.7 ps at SS | `signoff run`, slack |
 | Slew and capacitance | Liberty | no pin over, routed and after the ECO | `signoff run`, electrical |
 | Register clock-pin slew at TT | 60 ps | 43.4 ps at `u_datapath.u_context.east_load_data[74]`; 0 of 12,219 pins over | `scripts/clock_report.tcl`; `signoff run`, clocks |
-| Clock tree budget (clk, extracted, SS / FF) | insertion 550 / 360 ps, skew 100 / 100 ps | SS: 490.3 ps max (446.6 mean), skew 75.9 ps; FF: 306.3 ps max (275.3 mean), skew 63.8 ps; the same in `shift` (within) | `scripts/clock_report.tcl` |
+| Clock tree budget (clk, extracted, SS / FF) | insertion 550 / 360 ps, skew 100 / 100 ps | SS: 490.3 ps max (446.6 mean), skew 75.9 ps; FF: 306.3 ps max (275.3 mean), skew 63.8 ps, within; the same in `shift` with commit 2e21b2e | `scripts/clock_report.tcl` |
 | Die area (goal) | 41,291 um2 | 41,290.6 um2 (254.88 x 162.00 um, fixed) | `signoff run`, goals |
 | Pin plan | every pin at its planned track | 228 of 228 on the final layout, M7 bands clear of every routed wire | `scripts/check_floorplan.py` |
 | Listen-mode context change | 64 cycles | 38 on the RTL, 38 on the final netlist | bench `test=workload`, `FIGURE context_change_cycles`; gatesim |
@@ -87,7 +93,7 @@ with the views and the record committed.
 | Starting utilization | 46% | 46.1% (cells and macros over the fixed core) | `flow/floorplan.py` |
 | Detailed routing | no marker | 0 markers after 7 passes, 1 h 15 min, 35.6 GB at 12 threads | flow, `signoff run`, routing |
 | Static IR drop | 3% a rail | 2.11% (14.8 mV) on VDD and 2.08% (14.6 mV) on VSS, fed at 63 points on the M7 straps of each rail | `signoff run`, ir |
-| DRC (kit deck) | no violation | 0 on DRCWIN | `signoff run`, drc; `make drc-seeds` |
+| DRC (kit deck) | no violation | 0 violations on 236 of 442 windows in five draws; 206 never checked | `signoff run`, drc; `make drc-seeds` |
 | Line and branch coverage | 90% | 98.7% and 98.1% | `signoff run`, coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors argued in the specification | `signoff run`, mutants |
 | Bench on gate-level netlists | every run | 22 of 22 pass on the synthesized and final netlists | `signoff run`, gatesim |
