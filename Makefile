@@ -18,7 +18,17 @@ STAGE := taskset -c $(CPUS) python3 flow/stage.py
 # overwrite a value from the design's settings.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-orfs_on = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# OpenROAD's repairs order part of their work by memory address. Run 12's
+# clock-tree stage, run twice on its placement, put the same hold buffers
+# into other database slots each time, and detailed routing, which follows
+# that order, differed between runs 12 and 13 from its first pass. With
+# address randomization off, two such stages in folders of one path length
+# gave byte-equal databases; in a folder of another length the order still
+# differed. So the flow runs without it, and a run repeats exactly in the
+# same checkout path with the same command line (runs/09_repeatable_runs.rst).
+FIXED_ADDRESSES := setarch $(shell uname -m) --addr-no-randomize
+
+orfs_on = $(FIXED_ADDRESSES) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(1) \
 	DONT_USE_CELLS='$(DONT_USE)'
 ORFS = $(call orfs_on,$(THREADS))
