@@ -225,9 +225,23 @@ dict for {net worst} $slow_nets {
 summary "after slew swaps"
 
 # Hold: paths under 5 ps of slack at FF take slower twins, where setup
-# keeps 25 ps
-set hold_swaps [swap_along min 5 max 25]
-summary "after hold swaps"
+# keeps 25 ps. A cell moves one threshold-voltage step a round, so a path
+# still short after a round takes the next step in the next, up to three
+# rounds: after one round run 12 left a scan path at +0.9 ps, its launching
+# flop moved from SLVT to LVT only. On run 12's routed layout a second
+# round took hold at FF to +3.6 ps and setup at SS from 15.5 to 11.3 ps
+# (one more swap, 30 in all; the third round found none). The guard reads
+# the setup slack at a cell's outputs, not the longer setup time that a
+# slower flop asks at its inputs.
+set hold_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+    set swaps [swap_along min 5 max 25]
+    incr hold_swaps $swaps
+    summary "after hold swaps, round $round"
+    if {!$swaps} {
+        break
+    }
+}
 
 # No cell may move, change size, appear or go: the wires stay as routed
 set after [footprints $block]
