@@ -8,11 +8,11 @@ fluting_dfe,core_area_um2,39508.3
 fluting_dfe,die_area_um2,41290.6
 fluting_dfe,excepted_endpoints,348
 fluting_dfe,exceptions,14
-fluting_dfe,hold_slack_ns,0.000911
+fluting_dfe,hold_slack_ns,0.004461
 fluting_dfe,max_delays_ns,1
 fluting_dfe,period_ns,1
-fluting_dfe,power_mw,90.2138
-fluting_dfe,setup_slack_ns,0.015507
+fluting_dfe,power_mw,90.2155
+fluting_dfe,setup_slack_ns,0.009781
 fluting_dfe,synth_cells,90374
 fluting_dfe,timed_endpoints,50774
-fluting_dfe,wire_length_um,596055
+fluting_dfe,wire_length_um,596178
