@@ -11,8 +11,8 @@ in the Fluting-DFE interface document. This guide gives what you need to
 place, feed, clock and time the block.
 
 The views under ``views/``, the pin table and the power figures are from
-run 12's final layout after its ECO, the layout of release 1.0, which is
-signed off (``runs/08_port_hold_and_release.rst``). The outline, the pins
+run 14's final layout after its ECO, the layout of release 1.1, which is
+signed off (``runs/09_repeatable_runs.rst``). The outline, the pins
 and the M7 bands are fixed by the pin plan and the same since run 10.
 Each figure below names its run.
 
@@ -71,7 +71,7 @@ Feed them from M8 straps that cross the block over the M7 straps, with
 V7 vias onto every strap of the strap's own net. The block's static drop
 was computed with each M7 strap fed at y = 30, 80 and 130 um, 63 points a
 rail: put a VDD and a VSS M8 strap next to each of those heights. At
-that feed the drop of run 12 was 2.11% on VDD (14.8 mV) and 2.08% on VSS
+that feed the drop of run 14 was 2.11% on VDD (14.8 mV) and 2.08% on VSS
 (14.6 mV), against the specification's 3%, at the workload's power of
 90.2 mW at TT
 (the SRAM macros counted with the power that the drop analysis assumes,
@@ -97,18 +97,18 @@ the arrival of the clock at the block's registers after its pin:
 =========== ====== ========= ========= ========= ============
 Clock       Corner Earliest  Latest    Mean      Spread
 =========== ====== ========= ========= ========= ============
-``clk``     SS     378.1 ps  453.9 ps  409.5 ps  75.8 ps
-``clk``     FF     230.1 ps  294.0 ps  262.6 ps  63.9 ps
-``reg_clk`` SS     125.5 ps  139.9 ps  133.2 ps  14.4 ps
-``reg_clk`` FF     79.5 ps   82.8 ps   81.4 ps   3.3 ps
+``clk``     SS     378.4 ps  453.1 ps  409.6 ps  74.7 ps
+``clk``     FF     230.4 ps  294.2 ps  262.8 ps  63.8 ps
+``reg_clk`` SS     125.5 ps  139.0 ps  133.0 ps  13.5 ps
+``reg_clk`` FF     79.5 ps   82.1 ps   81.3 ps   2.6 ps
 =========== ====== ========= ========= ========= ============
 
-These are the 12,124 ``clk`` and 95 ``reg_clk`` registers of run 12,
+These are the 12,124 ``clk`` and 95 ``reg_clk`` registers of run 14,
 timed from the pins with no driver, each register at the midpoint of its
 early and late arrival. The timing models carry the tree as their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The project's
 clock report, which keeps the port's BUFx4 driver ahead of the tree as
-sign-off does, reads 446.6 ps for the ``clk`` mean at SS on the same
+sign-off does, reads 446.9 ps for the ``clk`` mean at SS on the same
 layout.
 
 The block was signed off with 30 ps of setup and 10 ps of hold
@@ -185,14 +185,14 @@ Chain Clock   Length
 8     reg_clk 93
 ===== ======= =======
 
-The lengths are run 12's, the same as run 9's. Shift at 100 MHz on both clocks (the ``shift``
+The lengths are run 14's, the same as run 9's. Shift at 100 MHz on both clocks (the ``shift``
 mode, 10 ns) with ``scan_en`` high, which also opens every clock gate.
 Hold ``scan_en`` at 0 in functional operation: the functional mode is
 timed with it at 0.
 
 The top level needs no shift-mode timing model. The block's models are
 written for ``func``, and models written with the ``shift`` constraints
-give the same arcs (in run 12 within 0.19 ps at FF and 0.0005 ps at SS), so
+give the same arcs (in run 14 within 0.19 ps at FF and 0.0005 ps at SS), so
 you time the scan ports in shift mode with the functional models and the
 ``shift`` boundary constraints. ``views.py`` writes both and stops if they
 ever differ by more than 0.5 ps.
@@ -223,9 +223,9 @@ The SRAM macros are the kit's models, whose Liberty gives each one a
 fixed clock-pin energy and 0.129 mW of leakage at every corner, so their
 figure does not change with access or corner. The drop analysis adds the
 power that the limits file assumes for each macro (the Assumed column,
-26.0 mW in all) to that figure, which is how sign-off reads 90.21 mW at
-TT in run 12: 64.21 mW of the design and 26.0 mW assumed. The table's
-64.15 mW at TT is 0.1% lower, because 1,408 of the 331,708 pins (0.42%)
+26.0 mW in all) to that figure, which is how sign-off reads 90.22 mW at
+TT in run 14: 64.22 mW of the design and 26.0 mW assumed. The table's
+64.16 mW at TT is 0.1% lower, because 1,408 of the 331,708 pins (0.42%)
 take no
 activity when the flow's database, which keeps its modules, is read in
 place of sign-off's flat one.
@@ -290,22 +290,19 @@ Known limits and open items
 - The idle figures are bounds from the timer, not a simulation with
   ``adc_valid`` low.
 - The SRAMs' power is that of the kit's models (see Power).
-- Hold inside the block is thin at FF: +0.9 ps in run 12's sign-off, on
-  a scan path into the context memory's load register
-  (``u_datapath.u_context.near_load_data[121]``), whose only cell, the
-  launching flop ``u_datapath.mask_q[3]``, the ECO swapped one
-  threshold-voltage step slower (its one pass makes one step a cell). The
-  block is signed off
-  with 10 ps of hold uncertainty, but the paths inside it keep no margin
-  beyond that for a flat top-level timing whose extraction or derates
+- Hold inside the block keeps little margin at FF: +4.5 ps in run 14's
+  sign-off, on the port path from ``sw_req`` to ``u_control.request``,
+  after the ECO's hold rounds (it aims at 5 ps). The block is signed off
+  with 10 ps of hold uncertainty, but the paths inside it keep only that
+  much more for a flat top-level timing whose extraction or derates
   differ from the block's own.
-- Run 12's GDS passed the kit's DRC deck on the windows that the sign-off
-  run and the release's further draws checked: 236 of the 442 windows in
-  five draws (the run's own and seeds 1 to 4). The other 206 windows
-  were never checked; the release record lists them.
-- The layout does not repeat bit for bit between two clean clones: run
-  13, a second clone of run 12's commit, matched it through global route
-  and then read another first detailed-routing pass (30,121 markers
-  against 29,707). A rebuild of the block from its commit therefore gives
-  an equivalent but not an identical layout, and views that sign-off's
-  ``rebuilt`` check would not match to the letter.
+- Run 14's GDS passed the kit's DRC deck on the windows that the sign-off
+  run and the release's further draws checked; the release record gives
+  their number and lists the windows never checked.
+- The layout repeats exactly only in a folder of the same path length:
+  the flow runs with address randomization off, since OpenROAD's repairs
+  order their work by memory address, and the path's length still moves
+  that order. A rebuild elsewhere gives an equivalent layout whose
+  timing views differ from the committed ones by more than sign-off's
+  ``rebuilt`` check allows (run 14 against run 12: 234 entries of the SS
+  model beyond it, the first listed by 1.6 ps).

@@ -32,6 +32,10 @@ in order, and each net's routing guides in order. Run by run:
 - After global route the guides, taken as sets, are equal; the order of
   the nets, and of the guides within the buffers' nets, is not.
 
+So the release 1.0 record's reading, that runs 12 and 13 matched through
+global route, holds for their DEF and guide files, not for their
+databases, which part at the tree stage.
+
 Track assignment from each global-route database, run to its end and
 stopped (12 threads, as the flow's router):
 
@@ -58,10 +62,11 @@ added to the environment
 a folder with a longer path, off           differs: 33 hold buffers in other slots
 ========================================== ===================================================
 
-The hold repair frees and reuses database slots in an order that follows
+So the stage frees and reuses database slots in an order that follows
 memory addresses. With randomization on, the addresses change from run to
-run; with it off they are fixed for a given path length, since the paths
-that the flow reads and writes are kept on the heap.
+run; with it off they repeat, as long as the folder's path keeps its
+length. Which allocation carries the path length was not traced; the
+environment's size alone did not matter.
 
 The mend
 --------
@@ -76,7 +81,92 @@ stages, 12 for the router), and ``CPUS`` only pins them.
 Run 14
 ------
 
-A clean clone of commit ad0ba3e at ``/work/run14`` with an empty
-``build/`` (a link to an empty folder), ``make release RUN='run 14'
-CPUS=0-14``, one command. Its synthesis and floorplan databases are
-byte-equal to run 12's.
+How it was made: a clean clone of commit ad0ba3e at ``/work/run14`` with
+an empty ``build/`` (a link to an empty folder), ``make release RUN='run
+14' CPUS=0-14``, one command. During its detailed routing, before its ECO
+stage began, the clone was moved to commit e2b3a95, which changes only
+``flow/eco.tcl`` (hold swaps in up to three rounds) and this record; no
+input of the stages before the ECO changed, so run 14's layout is what a
+clean run of e2b3a95 gives in that folder.
+
+Its synthesis, floorplan and placement databases are byte-equal to run
+12's; its tree stage differs from run 12's in the slots only, as above,
+and took 211 hold buffers, global route 374, as in run 12.
+
+========= ======== ============
+Stage     Time     Peak memory
+========= ======== ============
+synth     298 s    0.9 GB
+floorplan 109 s    1.2 GB
+place     806 s    2.0 GB
+cts       451 s    2.5 GB
+route     4,954 s  35.2 GB
+finish    427 s    3.9 GB
+eco       557 s    3.9 GB
+========= ======== ============
+
+The detailed router cleared its markers in seven passes (30,056, 4,927,
+3,468, 146, 1, 1, 0) in 1 h 10 min. The routed design read +10.7 ps of
+setup at SS and no slew or capacitance pin over; hold read -2.8 ps at SS
+and -6.0 ps at FF. The ECO::
+
+    eco: routed design: slow setup 10.7 ps, slow hold -2.8 ps, fast setup 308.2 ps, fast hold -6.0 ps, 0 slew and 0 capacitance violations
+    eco: after hold swaps, round 1: slow setup 10.7 ps, slow hold 9.8 ps, fast setup 308.2 ps, fast hold 2.1 ps, 0 slew and 0 capacitance violations
+    eco: after hold swaps, round 2: slow setup 9.8 ps, slow hold 9.8 ps, fast setup 308.2 ps, fast hold 2.9 ps, 0 slew and 0 capacitance violations
+    eco: after hold swaps, round 3: slow setup 9.8 ps, slow hold 9.8 ps, fast setup 308.2 ps, fast hold 2.9 ps, 0 slew and 0 capacitance violations
+    eco: swaps by kind: setup 0, slew 0, hold 23, total 23
+
+(22 cells resized, one of them twice). The second round took the scan
+path into ``u_datapath.u_context.near_load_data[121]`` from +2.1 to past
+the 5 ps aim; the worst hold after it is the port path to
+``u_control.request`` at +2.9 ps in the ECO's session (+4.5 ps in
+sign-off).
+
+Run 14's own sign-off run, at e2b3a95 with run 12's views still committed::
+
+    FAIL  rebuilt      2 of 6 items passed, 0 s
+            fail views/fluting_dfe_func_ss.lib: 234 entries differ from build/views/fluting_dfe_func_ss.lib: fluting_dfe/adc_valid/timing/rise_constraint/values (-157.90816 against -159.54005), ...
+            fail views/fluting_dfe_func_ff.lib: 199 entries differ from build/views/fluting_dfe_func_ff.lib: fluting_dfe/out_block/capacitance (4.5223 against 4.3564), ...
+            fail views/fluting_dfe_func.sdc: differs from build/views/fluting_dfe_func.sdc
+            fail views/fluting_dfe_shift.sdc: differs from build/views/fluting_dfe_shift.sdc
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL fluting_dfe (not signed off): 30 passed; failed: rebuilt; not applicable: antenna, levels, faults
+
+Every other check passed, the record's 19 figures among them (within 2%
+of run 12's). The LEF and the pin table were equal to run 12's; the
+timing models differ in 234 entries at SS and 199 at FF beyond the
+check's 1% or 0.5 ps (the first listed: 1.6 ps in ``adc_valid``'s setup
+at SS, 0.17 fF in ``out_block``'s capacitance at FF), and the boundary
+constraints by the arrivals (``clk`` mean 409.6 ps at SS against 409.5).
+So two layouts of one flow from two checkouts give the same abstract but
+not the same timing views, and only a run that repeats the committed
+layout exactly can pass ``rebuilt`` from a clean checkout.
+
+Its own checks and power figures in the same make all passed:
+``scan_shift.py`` (nine chains), ``xcheck.py``, ``cell_share.py`` (SLVT
+0.33%, 314 of 94,050 cells), ``check_floorplan.py`` on the final layout
+(228 of 228 pins on the plan, the M7 bands clear of 3,831,446 routed wire
+spans), and ``clock_report.tcl`` in ``func`` and ``shift`` at SS, TT and
+FF:
+
+===================================== ===================== ===================== =====================
+``clk``, extracted, func and shift    SS                    TT                    FF
+===================================== ===================== ===================== =====================
+Insertion, mean / min / max (ps)      446.9 / 414.8 / 489.6 336.2 / 303.8 / 370.2 275.5 / 242.8 / 306.6
+Skew (ps)                             74.8                  66.5                  63.8
+Budget: insertion / skew (ps)         550 / 100             none                  360 / 100
+``reg_clk`` insertion mean, skew (ps) 151.7, 13.5           111.6, 6.3            89.7, 2.6
+===================================== ===================== ===================== =====================
+
+Release 1.1 on run 14's layout
+------------------------------
+
+Commit b745309 commits run 14's views, its power table and
+``runs/signoff.csv``. In run 14's clone, with those views copied in, a
+whole sign-off run with ``--record`` (``--out build/signoff/record``)
+read::
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    SIGNOFF PASS fluting_dfe: 30 passed; not applicable: antenna, levels, faults, record
+
+in 20 min 16 s, its largest process at 13.8 GB, and wrote the record.

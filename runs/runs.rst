@@ -11,7 +11,8 @@ ECO; its final row is the sign-off command's, on the ECO's layout. Run
 10's routed row is the flow's, and its ECO row is the sign-off command's
 ``slack`` check alone. Run 11's and run 12's final rows are the whole
 sign-off run's. Run 13, a second clean clone of run 12's commit, was
-killed for memory in its first detailed-routing pass.
+killed for memory in its first detailed-routing pass. Run 14's final row
+is its whole sign-off run's.
 
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================
 Run What changed                   Stage          WNS ps       TNS ps Hold ps Overflow DRC markers     Cell area um2 Record
@@ -33,4 +34,6 @@ Run What changed                   Stage          WNS ps       TNS ps Hold ps Ov
 12  port reference after the tree  routed         +15.5        0      -7.2    0        0               \-            08_port_hold_and_release.rst
 \                                  ECO (final)    +15.5        0      +0.9    0        0               14,070 final  08_port_hold_and_release.rst
 13  second clone of run 12         detailed route \-           \-     \-      0        30,121 (pass 0) \-            08_port_hold_and_release.rst
+14  randomization off, hold rounds routed         +10.7        0      -6.0    0        0               \-            09_repeatable_runs.rst
+\                                  ECO (final)    +9.8         0      +4.5    0        0               14,070 final  09_repeatable_runs.rst
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================

@@ -9,55 +9,58 @@ ASAP7 hard macro, `fluting_dfe`, clocked at 1.0 GHz, with eight SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run 12, the layout of release 1.0 (the script of `make picture`, on the ECO's final database): the two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, and every pin at its place in the pin plan.*
+*Routed layout of run 14, the layout of release 1.1 (the script of `make picture`, on the ECO's final database): the two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, and every pin at its place in the pin plan.*
 
-## Status: Release 1.0
+## Status: Release 1.1
 
-Release 1.0 is commit c282a06. On it, `make release RUN='run 12'` ended
-`SIGNOFF PASS` under the release bars: `signoff run --release` passed 31
-checks (antenna, levels and faults had nothing to judge), with
+Release 1.1 is commit b745309, on run 14's layout. It supersedes release
+1.0 (commit c282a06, run 12's layout): the outline, the pins, the LEF and
+the pin table are the same; the timing models, the boundary constraints'
+clock arrivals and the power table are run 14's.
+
+On b745309, in run 14's checkout, `signoff run --release` ended `SIGNOFF
+PASS` (see the release record, `runs/09_repeatable_runs.rst`), with
 `signoff/pending` empty, the committed views equal to those rebuilt from
-the final layout, and every figure within 2% of `runs/signoff.csv`. The
-layout is run 12's: `make signoff RUN='run 12'` from a clean checkout of
-commit 88dc7e1 with an empty `build/`, the flow of the fixed outline and
-pin plan, the tree without surplus delay, the route estimate from
-extraction and the tree stage's second reading of the port budgets.
+the layout, and every figure within 2% of `runs/signoff.csv`.
 
-How the release run was made, plainly: it ran in run 12's checkout, moved
-to c282a06, which adds run 12's views, its record and the empty pending
-list and changes no stage input, so every stage was skipped as unchanged
-and only the views, the sign-off run, the own checks, the power figures
-and the DRC draws ran again. A single run from a clean checkout with an
-empty `build/` to the release verdict was tried (run 13) and did not
-finish: the kernel killed its detailed router for memory when run 12's
-sign-off run started beside it, and its first routing pass had already
-read another marker count than run 12's (30,121 against 29,707), so the
-flow does not repeat a layout bit for bit between two checkouts, and a
-fresh rebuild would not match the committed timing views to the letter.
+How the layout and the verdict were made, plainly:
+- Run 14 is `make release RUN='run 14' CPUS=0-14` in a clean clone with
+  an empty `build/`, one command. The clone was moved from ad0ba3e to
+  e2b3a95 while it routed, before its ECO stage, for the ECO's hold
+  rounds; nothing that the earlier stages read changed.
+- That run's own sign-off verdict was `SIGNOFF FAIL` on `rebuilt` alone:
+  the committed views were still run 12's. Every other check passed.
+- Run 14's views, power table and record were then committed (b745309),
+  and the sign-off runs with `--record` and with `--release` were made on
+  run 14's `build/` at that commit. Both passed.
 
-What is closed: the outline and the pin plan are fixed and held on the
-final layout; the clock tree is within its budget on extracted
-parasitics (below); the routed design met setup (+15.5 ps) with no slew
-pin over before the ECO, which made 29 hold swaps and nothing else; the
-ECO's timer agrees with sign-off's (hold at FF +0.9 ps in the ECO's
-session, +0.911 ps in sign-off); the hand-off views are built by `make views`, committed and compared;
-`doc/integration.rst` and the power table are written from run 12.
+So `make signoff` or `make release` from a clean checkout with an empty
+`build/` has not yet ended `SIGNOFF PASS` in one command. Runs 12 and 13
+showed why a second clean run could not: the flow did not repeat its
+layout, because OpenROAD's repairs order their work by memory address.
+The flow now runs with address randomization off (commit ad0ba3e), and a
+run then repeats exactly in a folder of the same path length. Run 15, a
+second clean clone of e2b3a95 beside run 14, checks that; its state is
+in the release record.
 
-What is open or limited (the release record,
-`runs/08_port_hold_and_release.rst`, lists each):
-- hold at FF is +0.9 ps on one scan path (`u_datapath.mask_q[3]` to
-  `u_datapath.u_context.near_load_data[121]`), thin for a flat top-level
-  timing;
-- DRC: the kit's deck passed on 236 of the die's 442 windows in five
-  draws (the sign-off run's and seeds 1 to 4); the other 206 were never
-  checked (listed in the release record);
-- the release run's own clock report failed in `shift` mode (OpenSTA
-  passes no clock edge through a clock gate whose SE is held at 1); it
-  passes with commit 2e21b2e on the same layout, run outside `make
-  release`;
-- the timing models carry no derate (`write_timing_model` leaves it out);
-- the layout does not repeat bit for bit between checkouts (above);
-- the formal harness repeats the top level's wiring of the buffer,
+What is closed:
+- The outline and the pin plan are fixed and held on the final layout.
+- The clock tree is within its budget on extracted parasitics (below).
+- The routed design met setup (+10.7 ps) with no slew pin over before
+  the ECO, which made 23 hold swaps and nothing else.
+- The ECO's timer agrees with sign-off's.
+- The hand-off views are built by `make views`, committed and compared.
+- `doc/integration.rst` and the power table are written from run 14.
+
+What is open or limited (the release record lists each):
+- The one-command clean run to `SIGNOFF PASS` (above).
+- Hold at FF is +4.5 ps (`sw_req` to `u_control.request`), under the 5
+  ps that the ECO aims at.
+- DRC: the kit's deck runs on a draw of the die's 442 windows; the
+  windows that the release's draws never checked are listed in the
+  release record.
+- The timing models carry no derate (`write_timing_model` leaves it out).
+- The formal harness repeats the top level's wiring of the buffer,
   control and registers.
 
 All units are in at full size, the bench passes its eleven runs
@@ -68,20 +71,19 @@ documents.
 
 ## Targets and results
 
-All figures are run 12's final layout (the ECO's), the layout of release
-1.0, from the release run at commit c282a06 unless named otherwise
-(`runs/08_port_hold_and_release.rst`). Run 12 was made from a clean
-checkout of commit 88dc7e1 with an empty `build/` (`make signoff
-RUN='run 12'`); the release run repeated the sign-off run on that layout
-with the views and the record committed.
+All figures are run 14's final layout (the ECO's), the layout of release
+1.1, from run 14's sign-off run unless named otherwise
+(`runs/09_repeatable_runs.rst`); the release run on the same layout read
+the same figures.
 
-| Target (specification) | Bound | Measured (run 12) | Where from |
+| Target (specification) | Bound | Measured (run 14) | Where from |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | +15.5 ps, routed and after the ECO (no setup swap); run 9: -55.5 ps routed | `signoff run`, slack |
-| Hold at FF, 10 ps uncertainty | 0 ps | +0.9 ps after 29 hold swaps (-7.2 ps routed); +9.7 ps at TT, +14.7 ps at SS | `signoff run`, slack |
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | +9.8 ps after the ECO (+10.7 ps routed); run 9: -55.5 ps routed | `signoff run`, slack |
+| Hold at FF, 10 ps uncertainty | 0 ps | +4.5 ps after 23 hold swaps in two rounds (-6.0 ps routed); +14.6 ps at TT, +15.5 ps at SS | `signoff run`, slack |
 | Slew and capacitance | Liberty | no pin over, routed and after the ECO | `signoff run`, electrical |
-| Register clock-pin slew at TT | 60 ps | 43.4 ps at `u_datapath.u_context.east_load_data[74]`; 0 of 12,219 pins over | `scripts/clock_report.tcl`; `signoff run`, clocks |
-| Clock tree budget (clk, extracted, SS / FF) | insertion 550 / 360 ps, skew 100 / 100 ps | SS: 490.3 ps max (446.6 mean), skew 75.9 ps; FF: 306.3 ps max (275.3 mean), skew 63.8 ps, within; the same in `shift` with commit 2e21b2e | `scripts/clock_report.tcl` |
+| Register clock-pin slew at TT | 60 ps | 39.7 ps at `u_datapath.u_context.east_load_data[74]`; 0 of 12,219 pins over | `signoff run`, clocks |
+| Clock tree budget (clk, extracted, SS / FF) | insertion 550 / 360 ps, skew 100 / 100 ps | SS: 489.6 ps max (446.9 mean), skew 74.8 ps; FF: 306.6 ps max (275.5 mean), skew 63.8 ps; the same in `shift` | `scripts/clock_report.tcl` |
+| Port register skew at SS | 50 ps | 36.7 ps | `signoff run`, clocks |
 | Die area (goal) | 41,291 um2 | 41,290.6 um2 (254.88 x 162.00 um, fixed) | `signoff run`, goals |
 | Pin plan | every pin at its planned track | 228 of 228 on the final layout, M7 bands clear of every routed wire | `scripts/check_floorplan.py` |
 | Listen-mode context change | 64 cycles | 38 on the RTL, 38 on the final netlist | bench `test=workload`, `FIGURE context_change_cycles`; gatesim |
@@ -89,16 +91,16 @@ with the views and the record committed.
 | Three listen links a bank | 960 cycles | 882 on the RTL, 882 on the final netlist | bench, `FIGURE listen_bank_cycles`; gatesim |
 | Dropped samples at 2.0 GS/s | 0 | 0 on the RTL, 0 on the final netlist | bench, `FIGURE dropped_samples`; gatesim |
 | Synthesized cells | 102,000 (1.5 x 68,000) | 90,374 | `signoff run`, size |
-| SLVT share of cells | 25% | 0.33% (313 of 94,050 standard cells) | `scripts/cell_share.py` |
+| SLVT share of cells | 25% | 0.33% (314 of 94,050 standard cells) | `scripts/cell_share.py` |
 | Starting utilization | 46% | 46.1% (cells and macros over the fixed core) | `flow/floorplan.py` |
-| Detailed routing | no marker | 0 markers after 7 passes, 1 h 15 min, 35.6 GB at 12 threads | flow, `signoff run`, routing |
+| Detailed routing | no marker | 0 markers after 7 passes, 1 h 10 min, 35.2 GB at 12 threads | flow, `signoff run`, routing |
 | Static IR drop | 3% a rail | 2.11% (14.8 mV) on VDD and 2.08% (14.6 mV) on VSS, fed at 63 points on the M7 straps of each rail | `signoff run`, ir |
-| DRC (kit deck) | no violation | 0 violations on 236 of 442 windows in five draws; 206 never checked | `signoff run`, drc; `make drc-seeds` |
+| DRC (kit deck) | no violation | 0 violations on the sign-off run's draw of 89 windows; the further draws in the release record | `signoff run`, drc; `make drc-seeds` |
 | Line and branch coverage | 90% | 98.7% and 98.1% | `signoff run`, coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors argued in the specification | `signoff run`, mutants |
 | Bench on gate-level netlists | every run | 22 of 22 pass on the synthesized and final netlists | `signoff run`, gatesim |
 | Scan shift through all nine chains | every chain | pass on the final netlist: all nine chains shift their pattern (1,515 or 1,516 stages on `clk`, 93 on `reg_clk`) | `scripts/scan_shift.py` |
-| Power, workload window, TT | (none) | 90.21 mW in sign-off (64.21 mW of the design and 26.0 mW that the SRAMs are assumed); the table of `views/` gives 64.15 mW, by corner, domain and unit | `signoff run`, power; `make power-report` |
+| Power, workload window, TT | (none) | 90.22 mW in sign-off (with the 26.0 mW that the SRAMs are assumed); the table of `views/` gives 64.16 mW of the design, by corner, domain and unit | `signoff run`, power; `make power-report` |
 
 ## Using the repository
 
