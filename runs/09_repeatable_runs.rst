@@ -170,3 +170,65 @@ read::
     SIGNOFF PASS fluting_dfe: 30 passed; not applicable: antenna, levels, faults, record
 
 in 20 min 16 s, its largest process at 13.8 GB, and wrote the record.
+
+Then, in the same clone moved to b745309 (no stage input changed), the
+release run, ``signoff run --release`` (``--out build/signoff/release``),
+read::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 587 s
+    PASS  clocks       16 of 16 items passed, 1177 s
+    PASS  drc          3 of 3 items passed, 1631 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fluting_dfe: 31 passed; not applicable: antenna, levels, faults
+
+(six of its check lines) in 32 min beside run 15, its largest process at
+14.5 GB. Its figures, the same as run 14's own sign-off run:
+
+================================== ==========================================================
+Figure                             Release run (run 14's final layout)
+================================== ==========================================================
+Setup, func, SS / TT / FF          +9.8 / +253.3 / +309.9 ps
+Worst setup path at SS             ``u_datapath.mask_q[3]`` to ``u_datapath.u_stage4.line[0][31]``
+Hold, func, SS / TT / FF           +15.5 / +14.6 / +4.5 ps (shift mode the same)
+Worst hold path at FF              ``sw_req`` to ``u_control.request``
+Slew and capacitance               no pin over; worst slew 283 ps at SS against 320 ps
+Register clock-pin slew, TT        39.7 ps, ``east_load_data[74]`` (0 of 12,219 over 60 ps)
+Port register skew, SS             36.7 ps against 50 ps
+Static IR drop, VDD / VSS          2.11% (14.8 mV) / 2.08% (14.6 mV)
+Power, workload window, TT         90.22 mW (with the 26.0 mW that the SRAMs are assumed)
+Routing                            0 opens, 0 shorts, 0 violations, 596,178 um of wire
+DRC, the run's draw                0 violations on 89 of 442 windows
+ECO, frozen check                  0 cells added, removed or moved, 22 resized, 0 nets rerouted
+Bench on the final netlist         22 of 22; FIGURE lines 38, 1,085, 882, 0
+================================== ==========================================================
+
+The worst setup path starts at the flop that the ECO's second hold round
+made slower (``mask_q[3]``, LVT to RVT); the guard kept it above 25 ps
+at the flop's output before the swap.
+
+Views of release 1.1
+--------------------
+
+``make views`` built these from run 14's final layout in run 14;
+``build/views/SHA256SUMS`` lists their SHA-256 checksums (copied here).
+The LEF, both timing models, both boundary constraints and the pin table
+are committed under ``views/`` and equal these files, as the ``rebuilt``
+check found. The GDS, netlists and parasitics are built, not committed::
+
+    dbbd8ec2af8633d50c2136c2a2969962080d6365a85b5ff726ecc32087dd40ca  fluting_dfe.gds
+    c901d21ad8f89354e007b9fb8b0a98284b302c7956cb876965b6c72bc9b6516c  fluting_dfe.lef
+    47cc2a5e3a5a698390553170f1e7c8c6daea87729d9e5ea2c1000feeb62b8e86  fluting_dfe.v
+    831b89c4f5e9be5cf6b494d484640871d653810647ccb05e0137fa188f082e91  fluting_dfe_FF.spef
+    831b89c4f5e9be5cf6b494d484640871d653810647ccb05e0137fa188f082e91  fluting_dfe_SS.spef
+    831b89c4f5e9be5cf6b494d484640871d653810647ccb05e0137fa188f082e91  fluting_dfe_TT.spef
+    6952fdcbc8c3c2c7d1b9e2fa70b5e4a08ccb912804360e13ed5fb4b590c45166  fluting_dfe_func.sdc
+    1bfe6f60fc6f5db152a89762d4fba5767c1f71acfb6c65bac7479371c57bad69  fluting_dfe_func_ff.lib
+    8ebee028f8469cf7e5ebb4817b099a718df58f801bd2c9a800aeb3e032608c46  fluting_dfe_func_ss.lib
+    3a5eabf449749968d692536d11e84d23d983898d39659928b22e17b8fbfe1fce  fluting_dfe_pg.v
+    aa51543e23601411c9dc2d16ffdec727880b3daae77dc8b6d8f2bddc2828b7d3  fluting_dfe_pins.rst
+    e22e64e9ce8cb882f6232a3097f30a350025eb2f763b742cd4fa0c682425caa0  fluting_dfe_shift.sdc
+
+The LEF and the pin table have the same checksums as release 1.0's.
+
