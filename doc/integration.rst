@@ -297,8 +297,9 @@ Known limits and open items
   much more for a flat top-level timing whose extraction or derates
   differ from the block's own.
 - Run 14's GDS passed the kit's DRC deck on the windows that the sign-off
-  run and the release's further draws checked; the release record gives
-  their number and lists the windows never checked.
+  run and the release's further draws checked: 236 of the 442 windows in
+  five draws. The other 206 were never checked; the release records list
+  them.
 - The layout repeats exactly only in a folder of the same path length:
   the flow runs with address randomization off, since OpenROAD's repairs
   order their work by memory address, and the path's length still moves

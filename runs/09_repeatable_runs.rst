@@ -232,3 +232,24 @@ check found. The GDS, netlists and parasitics are built, not committed::
 
 The LEF and the pin table have the same checksums as release 1.0's.
 
+DRC on further draws
+--------------------
+
+Run 14's ``make release`` ran the ``drc`` check again with ``--seed`` 1 to
+4 after its sign-off run, each in a folder of its own, and every draw
+passed (399 to 718 s each, beside other runs). ``scripts/drc_windows.py``
+then read::
+
+    drc_windows: fluting_dfe: 89 windows passed, 89 not in an earlier draw
+    drc_windows: drc_seed_1: 89 windows passed, 58 not in an earlier draw
+    drc_windows: drc_seed_2: 89 windows passed, 45 not in an earlier draw
+    drc_windows: drc_seed_3: 89 windows passed, 26 not in an earlier draw
+    drc_windows: drc_seed_4: 89 windows passed, 18 not in an earlier draw
+    drc_windows: distinct windows passed: 236 of 442; never checked: 206
+
+Its window list, ``build/signoff/drc_windows.txt``, is byte-equal to run
+12's, so the draws take the same windows for each seed, and the 206
+windows never checked are the ones that the release 1.0 record lists.
+The ``make release`` itself ended with a failed status, from its sign-off
+run's ``rebuilt`` failure above.
+

@@ -56,9 +56,10 @@ What is open or limited (the release record lists each):
 - The one-command clean run to `SIGNOFF PASS` (above).
 - Hold at FF is +4.5 ps (`sw_req` to `u_control.request`), under the 5
   ps that the ECO aims at.
-- DRC: the kit's deck runs on a draw of the die's 442 windows; the
-  windows that the release's draws never checked are listed in the
-  release record.
+- DRC: the kit's deck passed on 236 of the die's 442 windows in five
+  draws; the other 206 were never checked (listed in the release 1.0
+  record, `runs/08_port_hold_and_release.rst`: the draws take the same
+  windows).
 - The timing models carry no derate (`write_timing_model` leaves it out).
 - The formal harness repeats the top level's wiring of the buffer,
   control and registers.
@@ -95,7 +96,7 @@ the same figures.
 | Starting utilization | 46% | 46.1% (cells and macros over the fixed core) | `flow/floorplan.py` |
 | Detailed routing | no marker | 0 markers after 7 passes, 1 h 10 min, 35.2 GB at 12 threads | flow, `signoff run`, routing |
 | Static IR drop | 3% a rail | 2.11% (14.8 mV) on VDD and 2.08% (14.6 mV) on VSS, fed at 63 points on the M7 straps of each rail | `signoff run`, ir |
-| DRC (kit deck) | no violation | 0 violations on the sign-off run's draw of 89 windows; the further draws in the release record | `signoff run`, drc; `make drc-seeds` |
+| DRC (kit deck) | no violation | 0 violations on 236 of 442 windows in five draws (the sign-off run's and seeds 1 to 4); 206 never checked | `signoff run`, drc; `make drc-seeds` |
 | Line and branch coverage | 90% | 98.7% and 98.1% | `signoff run`, coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors argued in the specification | `signoff run`, mutants |
 | Bench on gate-level netlists | every run | 22 of 22 pass on the synthesized and final netlists | `signoff run`, gatesim |
