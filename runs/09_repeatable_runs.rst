@@ -253,3 +253,36 @@ windows never checked are the ones that the release 1.0 record lists.
 The ``make release`` itself ended with a failed status, from its sign-off
 run's ``rebuilt`` failure above.
 
+Run 15: a second clean clone
+----------------------------
+
+How it was made: a clean clone of commit e2b3a95 at ``/work/run15`` (a
+path of the same length as run 14's) with an empty ``build/``, a link to
+an empty folder whose path has the same length as run 14's, ``make
+release RUN='run 15' CPUS=0-14``, started 40 minutes after run 14's
+layout was finished, beside run 14's own checks, its sign-off runs and
+its DRC draws.
+
+Compared with run 14's, file by file (``cmp``):
+
+RUN15_TABLE
+
+Known limits and open items
+---------------------------
+
+- No run has yet gone from a clean checkout with an empty ``build/`` to
+  ``SIGNOFF PASS`` in one command: run 14 ended ``SIGNOFF FAIL`` on
+  ``rebuilt`` alone, since run 12's views were committed when it started;
+  the passing sign-off and release runs reused its ``build/``.
+- A run repeats exactly only in a folder of the same path length; the
+  cause inside OpenROAD was not traced beyond the database slots.
+- Hold at FF is +4.5 ps (``sw_req`` to ``u_control.request``), under the
+  ECO's 5 ps aim; the ECO's guard does not read the longer setup time
+  that a slower flop asks at its inputs (run 12's trial: setup 15.5 to
+  11.3 ps).
+- DRC: 206 of the die's 442 windows were never checked by any draw.
+- The timing models carry no derate (``doc/integration.rst``, Known
+  limits).
+- The formal harness of the bank schedule proof repeats the top level's
+  wiring of the buffer, control and registers.
+

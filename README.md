@@ -128,7 +128,10 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make test-formal` | the bank schedule proof (SymbiYosys) |
 
 Each stage runs again only when the content of its inputs changes. Results
-go under `build/`.
+go under `build/`. The stages run with address randomization off
+(`setarch`), since OpenROAD's repairs order their work by memory address:
+a run then repeats its layout byte for byte in a folder whose path has the
+same length, at the fixed thread counts of the Makefile.
 
 ## Documents
 
