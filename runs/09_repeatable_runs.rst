@@ -259,13 +259,34 @@ Run 15: a second clean clone
 How it was made: a clean clone of commit e2b3a95 at ``/work/run15`` (a
 path of the same length as run 14's) with an empty ``build/``, a link to
 an empty folder whose path has the same length as run 14's, ``make
-release RUN='run 15' CPUS=0-14``, started 40 minutes after run 14's
-layout was finished, beside run 14's own checks, its sign-off runs and
-its DRC draws.
+release RUN='run 15' CPUS=0-14``, started at 19:13, after run 14's
+views were built, beside run 14's own checks, its sign-off runs and its
+DRC draws.
 
 Compared with run 14's, file by file (``cmp``):
 
-RUN15_TABLE
+===================================== ==========================================
+Run 15 against run 14                 Result
+===================================== ==========================================
+``1_synth.odb``, ``2_floorplan.odb``  byte-equal
+``3_place.odb``                       byte-equal
+``4_1_cts.odb``, ``4_cts.odb``        byte-equal (where runs 12 and 13 parted)
+``5_1_grt.odb``, ``route.guide``      byte-equal
+detailed router's log                 the same track assignment (46,430 /
+                                      90,058 wires) and markers in each pass
+                                      (30,056, 4,927, 3,468, 146, 1, 1, 0)
+``5_2_route.odb``, ``5_route.odb``    byte-equal
+``6_final.odb``, ``.def``, ``.v``     byte-equal
+``6_final.spef``                      equal but for its ``*DATE`` line
+``6_final.gds``                       equal but for the dates of its 222
+                                      library and structure headers (of
+                                      15,654,980 records, read by a short
+                                      script)
+===================================== ==========================================
+
+Run 15 was stopped at the session's landing time, in its ECO stage,
+before its views and its sign-off run. Its stages ran at 8 threads and its router at 12, as run 14's;
+its route stage took 5,466 s (35.6 GB) beside the other runs.
 
 Known limits and open items
 ---------------------------

@@ -12,7 +12,9 @@ ECO; its final row is the sign-off command's, on the ECO's layout. Run
 ``slack`` check alone. Run 11's and run 12's final rows are the whole
 sign-off run's. Run 13, a second clean clone of run 12's commit, was
 killed for memory in its first detailed-routing pass. Run 14's final row
-is its whole sign-off run's.
+is its whole sign-off run's. Run 15, a second clean clone of run 14's
+commit, gave run 14's databases byte for byte through the final GDS stage
+and was stopped in its ECO stage.
 
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================
 Run What changed                   Stage          WNS ps       TNS ps Hold ps Overflow DRC markers     Cell area um2 Record
@@ -36,4 +38,5 @@ Run What changed                   Stage          WNS ps       TNS ps Hold ps Ov
 13  second clone of run 12         detailed route \-           \-     \-      0        30,121 (pass 0) \-            08_port_hold_and_release.rst
 14  randomization off, hold rounds routed         +10.7        0      -6.0    0        0               \-            09_repeatable_runs.rst
 \                                  ECO (final)    +9.8         0      +4.5    0        0               14,070 final  09_repeatable_runs.rst
+15  second clone of run 14         detailed route \-           \-     \-      0        0 (byte-equal)  \-            09_repeatable_runs.rst
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================
