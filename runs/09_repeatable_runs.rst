@@ -282,10 +282,14 @@ detailed router's log                 the same track assignment (46,430 /
                                       library and structure headers (of
                                       15,654,980 records, read by a short
                                       script)
+ECO: its log's slacks and 23 swaps   the same
+ECO ``6_1_fill.odb``, ``6_final.odb`` byte-equal
+ECO ``6_final.def``, ``.v``           byte-equal
 ===================================== ==========================================
 
-Run 15 was stopped at the session's landing time, in its ECO stage,
-before its views and its sign-off run. Its stages ran at 8 threads and its router at 12, as run 14's;
+Run 15 was stopped at the session's landing time, after its ECO had
+written the final database and while it wrote the ECO's GDS, before its
+views and its sign-off run. Its stages ran at 8 threads and its router at 12, as run 14's;
 its route stage took 5,466 s (35.6 GB) beside the other runs.
 
 Known limits and open items

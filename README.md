@@ -41,9 +41,10 @@ layout, because OpenROAD's repairs order their work by memory address.
 The flow now runs with address randomization off (commit ad0ba3e), and a
 run then repeats exactly in a folder of the same path length. Run 15, a
 second clean clone of e2b3a95 at a path of the same length, gave
-databases byte-equal to run 14's at every stage through detailed routing
-and the final GDS stage (the GDS and SPEF differ only in their dates); it
-was stopped in its ECO stage at the session's end. A clean one-command
+databases byte-equal to run 14's at every stage through detailed routing,
+the final GDS stage (the GDS and SPEF differ only in their dates) and the
+ECO's final database; it was stopped while it wrote the ECO's GDS, at the
+session's end, before its views and sign-off run. A clean one-command
 `make release` of this commit in such a folder is the next step.
 
 What is closed:
