@@ -282,7 +282,7 @@ detailed router's log                 the same track assignment (46,430 /
                                       library and structure headers (of
                                       15,654,980 records, read by a short
                                       script)
-ECO: its log's slacks and 23 swaps   the same
+ECO: its log's slacks and 23 swaps    the same
 ECO ``6_1_fill.odb``                  byte-equal
 ECO ``6_final.odb``                   byte-equal
 ECO ``6_final.def``, ``.v``           byte-equal
