@@ -117,10 +117,11 @@ and -6.0 ps at FF. The ECO::
     eco: swaps by kind: setup 0, slew 0, hold 23, total 23
 
 (22 cells resized, one of them twice). The second round took the scan
-path into ``u_datapath.u_context.near_load_data[121]`` from +2.1 to past
-the 5 ps aim; the worst hold after it is the port path to
-``u_control.request`` at +2.9 ps in the ECO's session (+4.5 ps in
-sign-off).
+path into ``u_datapath.u_context.near_load_data[121]`` from +2.1 to +15.3
+ps. The port paths to ``u_control.request`` (+2.9 ps) and
+``u_control.request_link[0]`` (+4.0 ps) stayed under the 5 ps aim in
+rounds 2 and 3, with no cell on them that the guard allowed to swap;
+sign-off reads the first at +4.5 ps.
 
 Run 14's own sign-off run, at e2b3a95 with run 12's views still committed::
 
@@ -256,12 +257,11 @@ run's ``rebuilt`` failure above.
 Run 15: a second clean clone
 ----------------------------
 
-How it was made: a clean clone of commit e2b3a95 at ``/work/run15`` (a
-path of the same length as run 14's) with an empty ``build/``, a link to
-an empty folder whose path has the same length as run 14's, ``make
-release RUN='run 15' CPUS=0-14``, started at 19:13, after run 14's
-views were built, beside run 14's own checks, its sign-off runs and its
-DRC draws.
+How it was made: a clean clone of commit e2b3a95 at ``/work/run15``
+with an empty ``build/`` (a link to an empty folder), both paths of the
+same length as run 14's, ``make release RUN='run 15' CPUS=0-14``,
+started at 19:13, after run 14's views were built, beside run 14's own
+checks, its sign-off runs and its DRC draws.
 
 Compared with run 14's, file by file (``cmp``):
 
@@ -290,8 +290,9 @@ ECO ``6_final.def``, ``.v``           byte-equal
 
 Run 15 was stopped at the session's landing time, after its ECO had
 written the final database and while it wrote the ECO's GDS, before its
-views and its sign-off run. Its stages ran at 8 threads and its router at 12, as run 14's;
-its route stage took 5,466 s (35.6 GB) beside the other runs.
+views and its sign-off run. Its stages ran at 8 threads and its router
+at 12, as run 14's; its route stage took 5,466 s (35.6 GB) beside the
+other runs.
 
 Known limits and open items
 ---------------------------

@@ -38,5 +38,5 @@ Run What changed                   Stage          WNS ps       TNS ps Hold ps Ov
 13  second clone of run 12         detailed route \-           \-     \-      0        30,121 (pass 0) \-            08_port_hold_and_release.rst
 14  randomization off, hold rounds routed         +10.7        0      -6.0    0        0               \-            09_repeatable_runs.rst
 \                                  ECO (final)    +9.8         0      +4.5    0        0               14,070 final  09_repeatable_runs.rst
-15  second clone of run 14         detailed route \-           \-     \-      0        0 (byte-equal)  \-            09_repeatable_runs.rst
+15  second clone of run 14         ECO database   \-           \-     \-      0        0, as run 14    \-            09_repeatable_runs.rst
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================

@@ -67,6 +67,9 @@ What is open or limited (the release record lists each):
 - The timing models carry no derate (`write_timing_model` leaves it out).
 - The formal harness repeats the top level's wiring of the buffer,
   control and registers.
+- The clock report's shift-mode session names the mode `shift` and the
+  port `scan_en` rather than finding the clock gates' held SE pins, and
+  the sign-off output folder is spelled out in several Makefile recipes.
 
 All units are in at full size, the bench passes its eleven runs
 bit-exactly against the reference model, and the bank schedule proof
