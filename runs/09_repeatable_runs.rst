@@ -120,7 +120,8 @@ and -6.0 ps at FF. The ECO::
 path into ``u_datapath.u_context.near_load_data[121]`` from +2.1 to +15.3
 ps. The port paths to ``u_control.request`` (+2.9 ps) and
 ``u_control.request_link[0]`` (+4.0 ps) stayed under the 5 ps aim in
-rounds 2 and 3, with no cell on them that the guard allowed to swap;
+rounds 2 and 3: no cell on them was swapped (each was held by the
+guard or had no slower twin; which, was not read);
 sign-off reads the first at +4.5 ps.
 
 Run 14's own sign-off run, at e2b3a95 with run 12's views still committed::
