@@ -140,6 +140,12 @@ RUN ?=
 # The whole sign-off run records its figures in runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
 
+# The whole run's folder. The release run has one of its own, so that
+# 'make release signoff' keeps the release report when the recording run
+# follows it in the same build. The own checks, the power figures and the
+# DRC window summary read the parasitics, activity and draw from it.
+SIGNOFF_OUT = build/signoff/$(if $(filter --release,$(SIGNOFF_FLAGS)),release,fluting_dfe)
+
 .PHONY: signoff release drc-seeds drc-windows own-checks scan-shift xcheck cell-share clock-report check-layout picture
 # A failed sign-off run still lets the own checks and the power figures run,
 # so that a failing layout is read in full; the target then fails.
@@ -147,7 +153,7 @@ signoff: eco
 	@test -n "$(RUN)" || { echo "signoff: name the run, as in make signoff RUN='run 10'"; exit 1; }
 	$(MAKE) --no-print-directory views
 	status=0; \
-	signoff run signoff/fluting_dfe.toml $(SIGNOFF_FLAGS) --out build/signoff/fluting_dfe || status=1; \
+	signoff run signoff/fluting_dfe.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory power-report POWER_RUN='$(RUN)' || status=1; \
 	exit $$status
@@ -155,11 +161,14 @@ signoff: eco
 # Release: the same run under the release bars, where nothing may be open
 # and the figures must lie within 2% of runs/signoff.csv, which the
 # layout's own whole run (make signoff) records, and the DRC check on
-# further draws of the die's windows
+# further draws of the die's windows. Its report is in build/signoff/release.
+# From an empty build/, 'make release signoff RUN=...' builds the layout,
+# passes it under the release bars against the committed record, and then
+# records the run's figures in runs/signoff.csv.
 release:
 	status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='--release' || status=1; \
-	$(MAKE) --no-print-directory drc-seeds || status=1; \
+	$(MAKE) --no-print-directory drc-seeds SIGNOFF_FLAGS='--release' || status=1; \
 	exit $$status
 
 # Each draw samples other windows of the die, in a folder of its own
@@ -175,7 +184,7 @@ drc-seeds:
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 drc-windows:
 	@test -n "$(KLAYOUT_PYTHON)" || { echo "drc-windows: set KLAYOUT_PYTHON to a Python with the klayout module"; exit 1; }
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py build/signoff/fluting_dfe $(addprefix build/signoff/drc_seed_,$(DRC_SEEDS)) \
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(SIGNOFF_OUT) $(addprefix build/signoff/drc_seed_,$(DRC_SEEDS)) \
 	    --out build/signoff/drc_windows.txt
 
 own-checks: scan-shift xcheck cell-share clock-report check-layout
@@ -196,7 +205,7 @@ clock-report: $(CLOCK_CHECKS)
 
 clock-report-%:
 	CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)) CLOCK_DB=$(FINAL)/6_final.odb \
-	    CLOCK_SPEF=build/signoff/fluting_dfe/parasitics/$(word 2,$(subst -, ,$*)).spef \
+	    CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$(word 2,$(subst -, ,$*)).spef \
 	    timeout 1800 $(PINNED) openroad -no_init -threads 4 -exit scripts/clock_report.tcl
 
 # The floorplan targets again on the routed design: utilization, keep-outs,

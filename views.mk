@@ -2,10 +2,10 @@
 
 FINAL ?= build/flow/results/asap7/fluting_dfe/eco
 SPEF_DIR ?= $(VIEWS_OUT)/parasitics
-POWER_SPEF_DIR ?= build/signoff/fluting_dfe/parasitics
+POWER_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 VIEWS_OUT ?= build/views
 VIEWS_LEF ?= $(VIEWS_OUT)/fluting_dfe.lef
-ACTIVITY ?= build/signoff/fluting_dfe/activity/activity.tcl
+ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 POWER_RUN ?=
 VIEWS_CPUS ?= $(if $(CPUS),$(CPUS),0-3)
 VIEWS_JOBS ?= 3

@@ -12,7 +12,7 @@ It stops on a draw whose drc check did not pass or did not run, on a
 window count that differs from the check's own note, and on a window that
 does not fall on the grid.
 
-    python3 scripts/drc_windows.py build/signoff/fluting_dfe build/signoff/drc_seed_* --out FILE
+    python3 scripts/drc_windows.py WHOLE_RUN_FOLDER build/signoff/drc_seed_* --out FILE
 """
 
 import argparse
