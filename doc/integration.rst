@@ -11,8 +11,11 @@ in the Fluting-DFE interface document. This guide gives what you need to
 place, feed, clock and time the block.
 
 The views under ``views/``, the pin table and the power figures are from
-run 14's final layout after its ECO, the layout of release 1.1, which is
-signed off (``runs/09_repeatable_runs.rst``). The outline, the pins
+run 14's final layout after its ECO (``runs/09_repeatable_runs.rst``).
+Run 16 built the same layout byte for byte from a clean checkout and
+signed it off as release 1.2 (``runs/10_one_command_release.rst``); its
+views are the committed ones, and its power table, which names run 16,
+has the same figures. The outline, the pins
 and the M7 bands are fixed by the pin plan and the same since run 10.
 Each figure below names its run.
 
@@ -296,10 +299,11 @@ Known limits and open items
   with 10 ps of hold uncertainty, but the paths inside it keep only that
   much more for a flat top-level timing whose extraction or derates
   differ from the block's own.
-- Run 14's GDS passed the kit's DRC deck on the windows that the sign-off
-  run and the release's further draws checked: 236 of the 442 windows in
-  five draws. The other 206 were never checked; the release records list
-  them.
+- The GDS passed the kit's DRC deck on the windows that the sign-off
+  run and the further draws checked: 289 of the 442 windows in nine
+  draws (run 16's release run and seeds 1 to 4, and seeds 5 to 8 on run
+  14's GDS, which is the same layout). The other 153, most of them over
+  the memories, were never checked; the release 1.2 record lists them.
 - The layout repeats exactly only in a folder of the same path length:
   the flow runs with address randomization off, since OpenROAD's repairs
   order their work by memory address, and the path's length still moves

@@ -14,7 +14,9 @@ sign-off run's. Run 13, a second clean clone of run 12's commit, was
 killed for memory in its first detailed-routing pass. Run 14's final row
 is its whole sign-off run's. Run 15, a second clean clone of run 14's
 commit, gave run 14's databases byte for byte through the ECO's final database
-and was stopped while it wrote the ECO's GDS.
+and was stopped while it wrote the ECO's GDS. Run 16, a clean clone of fcf95d6 (the
+same stage inputs) made with one command, gave run 14's databases and
+views byte for byte; its final row is its release run's.
 
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================
 Run What changed                   Stage          WNS ps       TNS ps Hold ps Overflow DRC markers     Cell area um2 Record
@@ -39,4 +41,5 @@ Run What changed                   Stage          WNS ps       TNS ps Hold ps Ov
 14  randomization off, hold rounds routed         +10.7        0      -6.0    0        0               \-            09_repeatable_runs.rst
 \                                  ECO (final)    +9.8         0      +4.5    0        0               14,070 final  09_repeatable_runs.rst
 15  second clone of run 14         ECO database   \-           \-     \-      0        0, as run 14    \-            09_repeatable_runs.rst
+16  one command, clean checkout    ECO (final)    +9.8         0      +4.5    0        0, as run 14    14,070 final  10_one_command_release.rst
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================

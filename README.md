@@ -9,43 +9,44 @@ ASAP7 hard macro, `fluting_dfe`, clocked at 1.0 GHz, with eight SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run 14, the layout of release 1.1 (the script of `make picture`, on the ECO's final database): the two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, and every pin at its place in the pin plan.*
+*Routed layout of run 14, the layout of releases 1.1 and 1.2 (the script of `make picture`, on the ECO's final database); run 16 rebuilt it byte for byte. The two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, and every pin at its place in the pin plan.*
 
-## Status: Release 1.1
+## Status: Release 1.2
 
-Release 1.1 is commit b745309, on run 14's layout. It supersedes release
-1.0 (commit c282a06, run 12's layout): the outline, the pins, the LEF and
-the pin table are the same; the timing models, the boundary constraints'
-clock arrivals and the power table are run 14's.
+Release 1.2 is the layout and views that a clean checkout of commit
+fcf95d6 builds, signed off by run 16 (the release record,
+`runs/10_one_command_release.rst`). In a clean clone of fcf95d6 with an
+empty `build/`, one command,
 
-On b745309, in run 14's checkout, `signoff run --release` ended `SIGNOFF
-PASS` (see the release record, `runs/09_repeatable_runs.rst`), with
-`signoff/pending` empty, the committed views equal to those rebuilt from
-the layout, and every figure within 2% of `runs/signoff.csv`.
+    make release signoff RUN='run 16' CPUS=0-14
 
-How the layout and the verdict were made, plainly:
-- Run 14 is `make release RUN='run 14' CPUS=0-14` in a clean clone with
-  an empty `build/`, one command. The clone was moved from ad0ba3e to
-  e2b3a95 while it routed, before its ECO stage, for the ECO's hold
-  rounds; nothing that the earlier stages read changed.
-- That run's own sign-off verdict was `SIGNOFF FAIL` on `rebuilt` alone:
-  the committed views were still run 12's. Every other check passed.
-- Run 14's views, power table and record were then committed (b745309),
-  and the sign-off runs with `--record` and with `--release` were made on
-  run 14's `build/` at that commit. Both passed.
+built the layout from synthesis to the ECO, built the views, and then:
+- `signoff run --release` ended `SIGNOFF PASS` with `signoff/pending`
+  empty, the six committed views equal to those rebuilt, and every figure
+  within 2% of the committed `runs/signoff.csv`; the own checks, the power
+  figures and the DRC check on four more draws passed;
+- `make signoff` (the whole run with `--record`) then ended `SIGNOFF PASS`
+  and wrote `runs/signoff.csv` again, with the same figures.
 
-So `make signoff` or `make release` from a clean checkout with an empty
-`build/` has not yet ended `SIGNOFF PASS` in one command. Runs 12 and 13
-showed why a second clean run could not: the flow did not repeat its
-layout, because OpenROAD's repairs order their work by memory address.
-The flow now runs with address randomization off (commit ad0ba3e), and a
-run then repeats exactly in a folder of the same path length. Run 15, a
-second clean clone of e2b3a95 at a path of the same length, gave
-databases byte-equal to run 14's at every stage through detailed routing,
-the final GDS stage (the GDS and SPEF differ only in their dates) and the
-ECO's final database; it was stopped while it wrote the ECO's GDS, at the
-session's end, before its views and sign-off run. A clean one-command
-`make release` of this commit in such a folder is the next step.
+Run 16's databases are byte-equal to run 14's at every stage, and its
+views are those of release 1.1 (commit b745309): the LEF, the timing
+models, the boundary constraints and the pin table byte for byte; the
+GDS and the parasitics differ only in their date stamps. So the figures
+below are run 14's and run 16's alike. Release 1.1 had passed only on
+run 14's reused `build/`; release 1.2 is the first pass from a clean
+checkout in one command.
+
+A run repeats its layout exactly only in a checkout whose path has the
+same length as run 14's and run 16's (`/work/run14`, `/work/run16`; the
+`build/` link's target too), since OpenROAD's repairs order their work by
+memory address (`runs/09_repeatable_runs.rst`). In a path of another
+length the flow gives a layout that differs in detail, and `rebuilt`
+would then fail until its views are committed.
+
+Commits after fcf95d6 change no stage input and no view: the clock
+report finds the ports that hold its clock gates' SE at 1 instead of
+naming `scan_en` (c82d900; on run 14's layout its reports are byte-equal
+to the old ones), and the documents.
 
 What is closed:
 - The outline and the pin plan are fixed and held on the final layout.
@@ -54,22 +55,20 @@ What is closed:
   the ECO, which made 23 hold swaps and nothing else.
 - The ECO's timer agrees with sign-off's.
 - The hand-off views are built by `make views`, committed and compared.
-- `doc/integration.rst` and the power table are written from run 14.
+- `doc/integration.rst` and the power table are written.
+- Sign-off from a clean checkout in one command (run 16).
 
 What is open or limited (the release record lists each):
-- The one-command clean run to `SIGNOFF PASS` (above).
 - Hold at FF is +4.5 ps (`sw_req` to `u_control.request`), under the 5
   ps that the ECO aims at.
-- DRC: the kit's deck passed on 236 of the die's 442 windows in five
-  draws; the other 206 were never checked (listed in the release 1.0
-  record, `runs/08_port_hold_and_release.rst`: the draws take the same
-  windows).
+- DRC: the kit's deck passed on 289 of the die's 442 windows in nine
+  draws (the sign-off run's and seeds 1 to 8, seeds 5 to 8 on run 14's
+  GDS); the other 153, most of them over the memories, were never
+  checked.
+- A run repeats its layout only at the same path length (above).
 - The timing models carry no derate (`write_timing_model` leaves it out).
 - The formal harness repeats the top level's wiring of the buffer,
   control and registers.
-- The clock report's shift-mode session names the mode `shift` and the
-  port `scan_en` rather than finding the clock gates' held SE pins, and
-  the sign-off output folder is spelled out in several Makefile recipes.
 
 All units are in at full size, the bench passes its eleven runs
 bit-exactly against the reference model, and the bank schedule proof
@@ -79,12 +78,12 @@ documents.
 
 ## Targets and results
 
-All figures are run 14's final layout (the ECO's), the layout of release
-1.1, from run 14's sign-off run unless named otherwise
-(`runs/09_repeatable_runs.rst`); the release run on the same layout read
-the same figures.
+All figures are run 14's final layout (the ECO's), from run 14's sign-off
+run unless named otherwise (`runs/09_repeatable_runs.rst`). Run 16, from
+a clean checkout, rebuilt that layout byte for byte, and its release and
+recording runs read the same figures (`runs/10_one_command_release.rst`).
 
-| Target (specification) | Bound | Measured (run 14) | Where from |
+| Target (specification) | Bound | Measured (run 14, and run 16 the same) | Where from |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | +9.8 ps after the ECO (+10.7 ps routed); run 9: -55.5 ps routed | `signoff run`, slack |
 | Hold at FF, 10 ps uncertainty | 0 ps | +4.5 ps after 23 hold swaps in two rounds (-6.0 ps routed); +14.6 ps at TT, +15.5 ps at SS | `signoff run`, slack |
@@ -103,7 +102,7 @@ the same figures.
 | Starting utilization | 46% | 46.1% (cells and macros over the fixed core) | `flow/floorplan.py` |
 | Detailed routing | no marker | 0 markers after 7 passes, 1 h 10 min, 35.2 GB at 12 threads | flow, `signoff run`, routing |
 | Static IR drop | 3% a rail | 2.11% (14.8 mV) on VDD and 2.08% (14.6 mV) on VSS, fed at 63 points on the M7 straps of each rail | `signoff run`, ir |
-| DRC (kit deck) | no violation | 0 violations on 236 of 442 windows in five draws (the sign-off run's and seeds 1 to 4); 206 never checked | `signoff run`, drc; `make drc-seeds` |
+| DRC (kit deck) | no violation | 0 violations on 289 of 442 windows in nine draws (the sign-off run's and seeds 1 to 8; run 16's release run and seeds 1 to 4 drew 236 of them); 153 never checked | `signoff run`, drc; `make drc-seeds` |
 | Line and branch coverage | 90% | 98.7% and 98.1% | `signoff run`, coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors argued in the specification | `signoff run`, mutants |
 | Bench on gate-level netlists | every run | 22 of 22 pass on the synthesized and final netlists | `signoff run`, gatesim |
@@ -128,6 +127,7 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make eco` | the routed ECO stage: threshold-voltage swaps for setup, slew and hold, and the GDS |
 | `make signoff RUN='run N'` | the layout to GDS and the ECO, the hand-off views, the whole `signoff run`, the project's own checks and the power figures of run N |
 | `make release RUN='run N'` | the same with `signoff run --release`, which compares the figures with `runs/signoff.csv` and allows nothing open, then `make drc-seeds` |
+| `make release signoff RUN='run N'` | from an empty `build/`: the release first, against the committed views and record (report in `build/signoff/release`), then the recording run (`build/signoff/fluting_dfe`) |
 | `make drc-seeds` | the `drc` check on four further draws of the die's windows, then `make drc-windows`: which windows passed and which were never checked |
 | `make power-report POWER_RUN='run N'` | the power table of `views/` from the sign-off run's activity and parasitics |
 | `make own-checks` | scan shift, four-state simulation, SLVT share, clock report on the extracted parasitics, routed floorplan and pin-plan check |
