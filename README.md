@@ -43,10 +43,12 @@ memory address (`runs/09_repeatable_runs.rst`). In a path of another
 length the flow gives a layout that differs in detail, and `rebuilt`
 would then fail until its views are committed.
 
-Commits after fcf95d6 change no stage input and no view: the clock
-report finds the ports that hold its clock gates' SE at 1 instead of
-naming `scan_en` (c82d900; on run 14's layout its reports are byte-equal
-to the old ones), and the documents.
+Commits after fcf95d6 change no stage input and none of the six
+compared views. They change the clock report, which now finds the ports
+that hold its clock gates' SE at 1 instead of naming `scan_en` (c82d900;
+on run 14's layout, at TT, its reports are byte-equal to the old ones;
+run 16's own checks ran the old script), the power table, which now
+names run 16 (same figures), and the documents.
 
 What is closed:
 - The outline and the pin plan are fixed and held on the final layout.
