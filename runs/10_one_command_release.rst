@@ -164,6 +164,22 @@ of maximum insertion and 74.8 ps of skew, at FF 306.6 ps and 63.8 ps.
 The power table and its JSON in ``views/`` differ from run 14's only in
 the run that they name.
 
+Run 16's own checks ran the clock report of fcf95d6, which lifts the
+case analysis of ``scan_en`` by name in shift mode. Commit c82d900 makes
+it find, from the clock gates, the input ports whose case analysis holds
+a gate's SE at 1. Run by hand on run 16's final layout and its release
+run's parasitics, in both modes at SS, TT and FF, it read::
+
+    clock_report: 71 of 71 clock gates have SE held at 1; case analysis lifted on: scan_en
+    clock_report: 0 of 71 clock gates have SE held at 1; case analysis lifted on: none
+
+(the first in shift, the second in func, at each corner), passed all six,
+and wrote per-pin files byte-equal to those of run 16's own checks. With
+``tests/cases/clock_gate_se_pin.sdc``, which holds one gate's SE on its
+pin, it failed, on run 14's layout at TT::
+
+    cannot run: 1 clock gates have SE held at 1 by no input port's case analysis
+
 DRC on further draws
 --------------------
 

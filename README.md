@@ -46,8 +46,9 @@ would then fail until its views are committed.
 Commits after fcf95d6 change no stage input and none of the six
 compared views. They change the clock report, which now finds the ports
 that hold its clock gates' SE at 1 instead of naming `scan_en` (c82d900;
-on run 14's layout, at TT, its reports are byte-equal to the old ones;
-run 16's own checks ran the old script), the power table, which now
+run 16's own checks ran the old script; the new one, run by hand on run
+16's final layout in both modes at SS, TT and FF, wrote per-pin reports
+byte-equal to the old script's), the power table, which now
 names run 16 (same figures), and the documents.
 
 What is closed:
