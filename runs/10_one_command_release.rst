@@ -141,7 +141,11 @@ read::
 (seven of its lines). The ``runs/signoff.csv`` that it wrote is
 byte-equal to the committed one, and its figures equal the release
 run's but for the RTL simulation's run time (25.5 s). The own checks and
-the power figures then ran again, as ``make signoff`` runs them.
+the power figures then ran again, as ``make signoff`` runs them, and all
+passed as before (scan shift, xcheck, SLVT share, the six clock reports,
+the routed floorplan check, the power table with the same figures). The
+command ended at 04:04 with no failed target, 5 h 14 min after it
+started.
 
 Own checks and power figures
 ----------------------------
