@@ -14,8 +14,8 @@ How it was made
 Commit fcf95d6 gives the release run a folder of its own
 (``build/signoff/release``), so that one command can run the release and
 then the recording sign-off run in the same build without the second
-emptying the first's report. No stage input changes against run 14's
-flow (the stages' inputs and commands are those of e2b3a95).
+emptying the first's report. No stage's input files or recipe change
+against e2b3a95, whose flow made run 14's layout.
 
 In a clean clone of fcf95d6 at ``/work/run16``, a path of the same length
 as run 14's, with ``build/`` a link to an empty folder of the same path
@@ -30,7 +30,9 @@ power figures and the DRC check on seeds 1 to 4. ``make signoff`` then
 finds every stage done, builds the views again, runs the whole sign-off
 run with ``--record``, which writes ``runs/signoff.csv``, the own checks
 and the power figures. The stages ran in the release target's sub-make,
-with the same environment as in run 14.
+as run 14's did, with the same make variables on the command line; only
+the run's name differs, and it has the same length. The rest of the
+environment was not compared.
 
 The layout against run 14's
 ---------------------------
@@ -78,7 +80,8 @@ finish    634 s    3.9 GB       427 s, 3.9 GB
 eco       785 s    3.9 GB       557 s, 3.9 GB
 ========= ======== ============ ================
 
-The ECO's closing lines, as run 14's::
+All 56 of the ECO's ``eco:`` log lines equal run 14's; its closing
+lines::
 
     eco: after hold swaps, round 3: slow setup 9.8 ps, slow hold 9.8 ps, fast setup 308.2 ps, fast hold 2.9 ps, 0 slew and 0 capacitance violations
     eco: swaps by kind: setup 0, slew 0, hold 23, total 23
@@ -121,31 +124,6 @@ stands for run 16: setup +9.8 / +253.3 / +309.9 ps at SS / TT / FF, hold
 +15.5 / +14.6 / +4.5 ps, port register skew 36.7 ps at SS, register
 clock-pin slew 39.7 ps at TT, IR drop 2.11% and 2.08%, 90.22 mW in
 sign-off's power check, 596,178 um of wire, and 41,290.6 um2 of die.
-
-Recording run (``make signoff``)
---------------------------------
-
-After the further draws, the same command went on to ``make signoff``.
-Every stage found its inputs unchanged; ``make views`` built the views
-again, and ``signoff run --record --out build/signoff/fluting_dfe``
-read::
-
-    PASS  rebuilt      6 of 6 items passed, 0 s
-    PASS  slack        42 of 42 items passed, 441 s
-    PASS  drc          3 of 3 items passed, 1122 s
-    PASS  rtl          6 of 6 items passed, 1407 s
-    PASS  goals        5 of 5 items passed, 0 s
-    N/A   record       17 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS fluting_dfe: 30 passed; not applicable: antenna, levels, faults, record
-
-(seven of its lines). The ``runs/signoff.csv`` that it wrote is
-byte-equal to the committed one, and its figures equal the release
-run's but for the RTL simulation's run time (25.5 s). The own checks and
-the power figures then ran again, as ``make signoff`` runs them, and all
-passed as before (scan shift, xcheck, SLVT share, the six clock reports,
-the routed floorplan check, the power table with the same figures). The
-command ended at 04:04 with no failed target, 5 h 14 min after it
-started.
 
 Own checks and power figures
 ----------------------------
@@ -235,6 +213,31 @@ at the west edge, row 0 at the south edge, windows of 9.803 x 9.529 um)::
       row 15 (y 142.94 to 152.47 um): 0 3 4 5 6 7 8 9 10 11 12 13 18 19 20 21 22 23 24 25
       row 16 (y 152.47 to 162.00 um): 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 18 19 20 21 22 23 24 25
 
+
+Recording run (``make signoff``)
+--------------------------------
+
+After the further draws, the same command went on to ``make signoff``.
+Every stage found its inputs unchanged; ``make views`` built the views
+again, and ``signoff run --record --out build/signoff/fluting_dfe``
+read::
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 441 s
+    PASS  drc          3 of 3 items passed, 1122 s
+    PASS  rtl          6 of 6 items passed, 1407 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fluting_dfe: 30 passed; not applicable: antenna, levels, faults, record
+
+(seven of its lines). The ``runs/signoff.csv`` that it wrote is
+byte-equal to the committed one, and its figures equal the release
+run's but for the RTL simulation's run time (25.5 s). The own checks and
+the power figures then ran again, as ``make signoff`` runs them, and all
+passed as before (scan shift, xcheck, SLVT share, the six clock reports,
+the routed floorplan check, the power table with the same figures). The
+command ended at 04:04 with no failed target, 5 h 14 min after it
+started.
 
 Views of release 1.2
 --------------------

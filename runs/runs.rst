@@ -13,10 +13,11 @@ ECO; its final row is the sign-off command's, on the ECO's layout. Run
 sign-off run's. Run 13, a second clean clone of run 12's commit, was
 killed for memory in its first detailed-routing pass. Run 14's final row
 is its whole sign-off run's. Run 15, a second clean clone of run 14's
-commit, gave run 14's databases byte for byte through the ECO's final database
-and was stopped while it wrote the ECO's GDS. Run 16, a clean clone of fcf95d6 (the
-same stage inputs) made with one command, gave run 14's databases and
-views byte for byte; its final row is its release run's.
+commit, gave run 14's databases byte for byte through the ECO's final
+database and was stopped while it wrote the ECO's GDS. Run 16, a clean
+clone of fcf95d6 (the same stage inputs) made with one command, gave run
+14's databases and views byte for byte; its final row is its release
+run's.
 
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================
 Run What changed                   Stage          WNS ps       TNS ps Hold ps Overflow DRC markers     Cell area um2 Record
