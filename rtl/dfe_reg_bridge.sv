@@ -70,9 +70,12 @@ module dfe_reg_bridge (
         .sync_out(acknowledge_sync)
     );
 
-    // Keep the request low for two cycles after an access, and start a new
-    // one only with the acknowledge low. After a core reset a repeated
-    // access can still send a late acknowledge.
+    // Withdraw the request in the cycle that raises reg_ack, so that a core
+    // reset after that edge finds no request to serve again, while reg_ack
+    // stays high until reg_req falls. Keep the request low for two cycles
+    // after an access, and start a new one only with the acknowledge low.
+    // After a core reset a repeated access can still send a late
+    // acknowledge.
     always_ff @(posedge reg_clk) begin
         if (reg_rst) begin
             port_state <= PORT_IDLE;
@@ -91,6 +94,7 @@ module dfe_reg_bridge (
                 PORT_WAIT: begin
                     if (acknowledge_sync) begin
                         port_state <= PORT_ACK;
+                        request <= 1'b0;
                         reg_ack <= 1'b1;
                         reg_rdata <= read_data;
                     end
@@ -98,7 +102,6 @@ module dfe_reg_bridge (
                 PORT_ACK: begin
                     if (!port_request) begin
                         port_state <= PORT_RELEASE;
-                        request <= 1'b0;
                         release_wait <= 1'b1;
                         reg_ack <= 1'b0;
                         reg_rdata <= 32'd0;
