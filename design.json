@@ -55,7 +55,8 @@
       "+test=commit",
       "+test=slots",
       "+test=switch_idle",
-      "+test=resume"
+      "+test=resume",
+      "+test=reset_acknowledge"
     ]
   },
   "spec": "doc/specification.rst",

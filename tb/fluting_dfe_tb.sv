@@ -18,6 +18,7 @@ module fluting_dfe_tb;
     localparam logic [7:0] OP_WAIT_REG_RESET = 8'h14;
     localparam logic [7:0] OP_RAW_REQUEST = 8'h15;
     localparam logic [7:0] OP_RANDOM_HOST = 8'h16;
+    localparam logic [7:0] OP_HELD_WRITE = 8'h17;
     localparam logic [7:0] OP_ADC = 8'h20;
     localparam logic [7:0] OP_SWITCH = 8'h21;
     localparam logic [7:0] OP_CORE_RESET = 8'h22;
@@ -25,6 +26,7 @@ module fluting_dfe_tb;
     localparam logic [7:0] OP_BOTH_RESET = 8'h24;
     localparam logic [7:0] OP_RANDOM_MODEM = 8'h25;
     localparam logic [7:0] OP_CHECK = 8'h26;
+    localparam logic [7:0] OP_CORE_RESET_AT = 8'h27;
 
     localparam logic [7:0] LANE_HOST = 8'h00;
     localparam logic [7:0] LANE_MODEM = 8'h01;
@@ -38,6 +40,12 @@ module fluting_dfe_tb;
     localparam int SWITCH_MEASURE = 2;
     localparam int SWITCH_ANY_BANK = 4;
     localparam int PRINT_FIGURES = 1;
+
+    // core reset placed against a held write
+    localparam int FROM_REQUEST = 1;
+    localparam int FROM_ACK = 2;
+    localparam int ACK_BEFORE_RESET = 1;
+    localparam int ACK_IN_RESET = 2;
 
     // converter modes
     localparam int ADC_OFF = 0;
@@ -209,6 +217,9 @@ module fluting_dfe_tb;
     int request_edges;
     bit request_core_reset;
     bit request_edges_met;
+    event request_sampled;
+    real request_time;
+    real ack_rise_time;
 
     // lanes
     int host_sync;
@@ -351,6 +362,8 @@ module fluting_dfe_tb;
         request_edges = 0;
         request_core_reset = 0;
         request_edges_met = 0;
+        request_time = 0.0;
+        ack_rise_time = 0.0;
         host_sync = 0;
         modem_sync = 0;
         lanes_started = 0;
@@ -637,6 +650,10 @@ module fluting_dfe_tb;
         reg_ack_seen <= reg_ack;
     end
 
+    always @(posedge reg_ack) begin
+        ack_rise_time = $realtime;
+    end
+
     // Register host
 
     task automatic wait_port_ready();
@@ -699,6 +716,51 @@ module fluting_dfe_tb;
             end
             if (reg_cycle - start > 40) begin
                 fail($sformatf("reg_ack stays high after the access to 0x%04h", address));
+                return;
+            end
+        end
+    endtask
+
+    // A write that keeps reg_req high for some edges after reg_ack, and
+    // marks the edge that first samples the request.
+    task automatic held_write(input logic [15:0] address, input logic [31:0] data, input int hold);
+        longint start;
+
+        @(posedge reg_clk);
+        wait_port_ready();
+        reg_req <= #(DRIVE_DELAY) 1'b1;
+        reg_we <= #(DRIVE_DELAY) 1'b1;
+        reg_addr <= #(DRIVE_DELAY) address;
+        reg_wdata <= #(DRIVE_DELAY) data;
+        accesses++;
+        @(posedge reg_clk);
+        request_time = $realtime;
+        -> request_sampled;
+
+        // wait for the acknowledge
+        start = reg_cycle;
+        while (!reg_ack) begin
+            @(posedge reg_clk);
+            if (reg_cycle - start > 400) begin
+                fail($sformatf("no reg_ack for the held write to 0x%04h", address));
+                reg_req <= #(DRIVE_DELAY) 1'b0;
+                return;
+            end
+        end
+        $display("[%0d] reg_ack for 0x%04h seen %0d edges after the request, reg_req held %0d more",
+                 cycle, address, reg_cycle - start, hold);
+
+        // hold the request, then release it
+        repeat (hold) @(posedge reg_clk);
+        reg_req <= #(DRIVE_DELAY) 1'b0;
+        start = reg_cycle;
+        forever begin
+            @(posedge reg_clk);
+            if (!reg_ack) begin
+                break;
+            end
+            if (reg_cycle - start > 40) begin
+                fail($sformatf("reg_ack stays high after the held write to 0x%04h", address));
                 return;
             end
         end
@@ -822,6 +884,9 @@ module fluting_dfe_tb;
                     end
                     reg_req <= #(DRIVE_DELAY) 1'b0;
                 end
+                OP_HELD_WRITE: begin
+                    held_write(a[15:0], b, int'(x));
+                end
                 OP_RANDOM_HOST: begin
                     int count;
                     count = 0;
@@ -871,6 +936,50 @@ module fluting_dfe_tb;
         wait (core_low >= length);
         @(negedge clk);
         rst_n = 1'b1;
+    endtask
+
+    // Assert rst_n a given time after the edge that first samples a held
+    // write, or after its reg_ack rises, and check that reg_ack rose on the
+    // intended side of the reset. The converter must be idle, because the
+    // block checker expects no block to cross this reset.
+    task automatic core_reset_at(input int reference, input int length, input real delay, input int window);
+        real fall;
+        real rise;
+
+        reset_minimum = next_block;
+        reset_next = next_block;
+        if (reference == FROM_ACK) begin
+            @(posedge reg_ack);
+        end else begin
+            @(request_sampled);
+        end
+        #(delay);
+        rst_n = 1'b0;
+        fall = $realtime;
+        if (reference == FROM_ACK) begin
+            $display("[%0d] rst_n asserted %.3f ns after reg_ack rose", cycle, delay);
+        end else begin
+            $display("[%0d] rst_n asserted %.3f ns after the request was sampled", cycle, delay);
+        end
+        release_core_reset(length);
+        rise = $realtime;
+        $display("[%0d] rst_n released after %0d cycles", cycle, length);
+
+        // check the request as the core leaves reset
+        repeat (RESET_EDGES + 1) @(posedge clk);
+        if (!reg_req) begin
+            fail("reg_req fell before the core left reset");
+        end
+
+        // check where reg_ack rose
+        if (window == ACK_BEFORE_RESET && !(ack_rise_time > request_time && ack_rise_time < fall)) begin
+            fail($sformatf("reg_ack was to rise before rst_n fell at %.3f ns, last rise %.3f ns", fall, ack_rise_time));
+        end
+        if (window == ACK_IN_RESET && !(ack_rise_time > fall && ack_rise_time < rise)) begin
+            fail($sformatf("reg_ack was to rise in the reset from %.3f to %.3f ns, last rise %.3f ns", fall, rise, ack_rise_time));
+        end
+        $display("[%0d] reg_ack rose %.3f ns after the request was sampled, rst_n low from %.3f to %.3f ns after it",
+                 cycle, ack_rise_time - request_time, fall - request_time, rise - request_time);
     endtask
 
     task automatic assert_reg_reset();
@@ -1047,6 +1156,9 @@ module fluting_dfe_tb;
                 end
                 OP_RANDOM_MODEM: begin
                     random_modem(int'(a));
+                end
+                OP_CORE_RESET_AT: begin
+                    core_reset_at(int'(x), int'(a), real'(b) / 1000.0, int'(c));
                 end
                 OP_CHECK: begin
                     checking <= a[0];

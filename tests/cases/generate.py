@@ -41,6 +41,7 @@ OP_WAIT_CORE_RELEASE = 0x13
 OP_WAIT_REG_RESET = 0x14
 OP_RAW_REQUEST = 0x15
 OP_RANDOM_HOST = 0x16
+OP_HELD_WRITE = 0x17
 OP_ADC = 0x20
 OP_SWITCH = 0x21
 OP_CORE_RESET = 0x22
@@ -48,6 +49,7 @@ OP_REG_RESET = 0x23
 OP_BOTH_RESET = 0x24
 OP_RANDOM_MODEM = 0x25
 OP_CHECK = 0x26
+OP_CORE_RESET_AT = 0x27
 
 LANE_HOST = 0
 LANE_MODEM = 1
@@ -66,6 +68,21 @@ SWITCH_ANY_BANK = 4
 
 # Header flags
 PRINT_FIGURES = 1
+
+# Core reset placed against a held write: its time reference, and the side of
+# the reset on which reg_ack must rise
+FROM_REQUEST = 1
+FROM_ACK = 2
+ACK_BEFORE_RESET = 1
+ACK_IN_RESET = 2
+
+# Edges from the request to reg_ack, and the times that place a core reset
+# against them
+ACCESS_EDGES = 5
+COMMIT_ONE_EDGES = 6
+REG_CLK_PS = 10_000
+RESET_AFTER_ACK_PS = 5_000
+RESET_BEFORE_ACK_PS = 21_000
 
 # Converter modes
 ADC_OFF = 0
@@ -552,6 +569,27 @@ class Case:
         self.reset_registers()
         self.flags_known = False
         self.host_low = self.host_high = self.modem_high = 0
+
+    def reset_in_held_write(self, address, data, window, delay_ps, hold=8, comment=""):
+        """Write with reg_req held after reg_ack, through a core reset of minimum length.
+
+        The reset falls delay_ps after reg_ack rises, or after the edge that
+        first samples the request when reg_ack is to rise in the reset. The
+        write is performed once, so a caller enters a memory write in the
+        model itself.
+        """
+        if self.density:
+            raise ValueError(f"{self.name}: a reset placed in a held write needs the converter off")
+        reference = FROM_ACK if window == ACK_BEFORE_RESET else FROM_REQUEST
+        side = "before" if window == ACK_BEFORE_RESET else "in"
+        self.sync("held write and core reset")
+        self.modem(OP_CORE_RESET_AT, x=reference, a=CORE_RESET_CYCLES, b=delay_ps, c=window,
+                   comment=f"core reset {delay_ps} ps after {'reg_ack' if reference == FROM_ACK else 'the request'}, reg_ack {side} it")
+        self.host(OP_HELD_WRITE, x=hold, a=address, b=data & ALL,
+                  comment=comment or f"write 0x{address:04X}, reg_req held {hold} edges after reg_ack")
+        self.host_access()
+        self.after_core_reset()
+        self.sync("reset done")
 
     def reg_reset(self, length=REG_RESET_CYCLES, trigger=0, comment="register reset"):
         self.modem(OP_REG_RESET, x=trigger, a=length, comment=comment)
@@ -1227,6 +1265,43 @@ def case_resume():
     return case
 
 
+def case_reset_acknowledge():
+    case = Case("reset_acknowledge", watchdog=20_000, seed=11)
+    case.note("configure")
+    case.write_listen(0, listen(FREQ_A, mask=0x0F))
+    case.read_registers()
+
+    # Window 1 holds reg_req after reg_ack through a reset that starts 5 ns
+    # after reg_ack. In window 2 the reset falls 21 ns before the edge at
+    # which reg_ack is due, so that reg_ack rises in the reset.
+    in_reset = (ACCESS_EDGES - 1) * REG_CLK_PS - RESET_BEFORE_ACK_PS
+    commit_in_reset = (COMMIT_ONE_EDGES - 1) * REG_CLK_PS - RESET_BEFORE_ACK_PS
+    windows = (
+        (ACK_BEFORE_RESET, "ack then reset", RESET_AFTER_ACK_PS, RESET_AFTER_ACK_PS, 0x2222_2222_1111_1111),
+        (ACK_IN_RESET, "ack in reset", in_reset, commit_in_reset, 0x4444_4444_3333_3333),
+    )
+    for window, label, delay, commit_delay, value in windows:
+        case.note(label)
+
+        # high half after a held low half
+        case.write(param_address(0, 14, 0), value, "low half held")
+        case.memory[(0, 14)] = value
+        case.reset_in_held_write(param_address(0, 14, 1), value >> 32, window, delay, comment="high half, reg_req held")
+        case.read_word(0, 14, "written once")
+
+        # LISTEN_SET, cleared by the reset
+        case.reset_in_held_write(LISTEN_SET, 0b0110, window, delay, comment="LISTEN_SET 0x6, reg_req held")
+        case.read(LISTEN_SET, case.listen_register, 0xF, "LISTEN_SET cleared, not written again")
+
+        # Keep the flags in the STATUS check: nothing in this run raises one,
+        # so a flag set by a repeated COMMIT shows.
+        case.reset_in_held_write(COMMIT, 0b0001, window, commit_delay, comment="COMMIT listen 0x1, reg_req held")
+        case.flags_known = True
+        case.read(COMMIT, case.pending, 0xFF, "COMMIT, nothing pending")
+        case.read_status("STATUS, nothing committed")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "registers": case_registers,
@@ -1238,6 +1313,7 @@ CASES = {
     "slots": case_slots,
     "switch_idle": case_switch_idle,
     "resume": case_resume,
+    "reset_acknowledge": case_reset_acknowledge,
 }
 
 
