@@ -154,8 +154,10 @@ Resets and register port
 Assert both resets at power-up, with both clocks running, and hold
 ``rst_n`` low for at least 64 ``clk`` cycles and ``reg_rst_n`` for at
 least 16 ``reg_clk`` cycles. Each is asserted asynchronously and released
-through the block's own synchronizer, so you may release it at any time.
-Converter beats are taken from the fifth rising edge of ``clk`` after
+through the block's own synchronizer, so you may release it in any phase
+of its clock. At power-up, release ``rst_n`` no earlier than 30 ns after
+``reg_rst_n`` falls, so that the register side has cleared its request
+before the core leaves reset. Converter beats are taken from the fifth rising edge of ``clk`` after
 ``rst_n`` rises, and a register request from the fifth rising edge of
 ``reg_clk`` after ``reg_rst_n`` rises. The Fluting-DFE interface document
 (Resets) gives the cycle-exact behaviour, and what happens when one reset
@@ -165,7 +167,8 @@ The register port is a four-phase handshake on ``reg_clk``: raise
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid, hold
 them until ``reg_ack`` rises, then lower ``reg_req`` and wait for
 ``reg_ack`` to fall before the next request. An access takes at most nine
-``reg_clk`` edges from the edge that samples ``reg_req`` to ``reg_ack``.
+``reg_clk`` edges from the edge that samples ``reg_req`` to ``reg_ack``,
+counting the edge that samples ``reg_req`` as the first.
 
 Scan
 ----

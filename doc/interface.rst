@@ -69,8 +69,8 @@ timestamp of a bank is the sample count of its first sample, counted from 0
 at the first sample accepted after a core reset.
 
 If the next bank is still being read when the filling bank is full, the
-beats that arrive are dropped until it is free, and the DROPPED register and
-the ``overrun`` status flag count them. The next bank then starts at a
+beats that arrive are dropped until it is free. DROPPED counts their samples
+and the ``overrun`` flag is set. The next bank then starts at a
 beat boundary, and every slot restarts from zero state at that bank. With a
 listen set of at most three slots a bank is always released in time, so no
 legal configuration drops a sample.
@@ -97,7 +97,8 @@ Switch handshake
 The switch handshake is a four-phase handshake synchronous to ``clk``.
 
 1. The modem raises ``sw_req`` with ``sw_wide`` and ``sw_link`` valid, and
-   holds all three until it sees ``sw_ack`` high.
+   holds ``sw_req`` until it sees ``sw_ack`` high. The modem keeps
+   ``sw_wide`` and ``sw_link`` valid while ``sw_req`` is high.
 2. The block raises ``sw_ack`` at the bank boundary at which the requested
    mode takes effect.
 3. The modem lowers ``sw_req``.
@@ -121,9 +122,12 @@ the converter delivers beats. From the request to the first wide-mode
 output beat takes at most 2,048 cycles while ``adc_valid`` is high in every
 cycle.
 
+A request lowered before its ``sw_ack`` is dropped. A ``sw_req`` that is
+high after a core reset is a new request.
+
 A request raised while ``sw_ack`` is still high from the previous one is a
-protocol error. The block takes it as a new request only after ``sw_ack``
-has fallen.
+protocol error. The block takes it as a new request sampled at edge ``p+1``,
+the edge at which ``sw_ack`` falls.
 
 Register port
 -------------
@@ -135,14 +139,16 @@ The register port is a four-phase handshake synchronous to ``reg_clk``.
 2. The block performs the access in the core clock domain and raises
    ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The host lowers ``reg_req``.
-4. The block lowers ``reg_ack``. The host may raise the next request once
-   it has seen ``reg_ack`` low.
+4. The block lowers ``reg_ack`` at the edge after the one that samples
+   ``reg_req`` low. The host may raise the next request once it has seen
+   ``reg_ack`` low.
 
 An access takes five ``reg_clk`` edges from the edge that samples
-``reg_req`` high to ``reg_ack`` high, six for a COMMIT of one set and eight
-for a COMMIT of all eight sets. A synchronizer that resolves late adds one
-edge, so no access takes more than nine.
-``reg_rdata`` is 0 while ``reg_ack`` is low.
+``reg_req`` high to ``reg_ack`` high, counting the edge that samples
+``reg_req`` as the first. A COMMIT of one set takes six and a COMMIT of all
+eight sets eight. A synchronizer that resolves late adds one edge, so no
+access takes more than nine. ``reg_rdata`` is 0 except while ``reg_ack`` is
+high for a read.
 
 Register map
 ------------
@@ -158,7 +164,7 @@ Address  Name         Access Contents
 0x0002   COMMIT       W1S    [3:0] commit listen set of slot n, [7:4] commit wide
                              set of slot n. Reads the pending bits
 0x0003   STATUS       mixed  see below
-0x0004   DROPPED      RO     samples dropped since core reset, saturating
+0x0004   DROPPED      RO     [31:0] samples dropped since core reset, saturating
 0x0100   PARAM        RW     parameter memory window, 256 addresses
 ======== ============ ====== ===================================================
 
@@ -178,9 +184,10 @@ Bits    Name         Access Meaning
 19:16   wide_valid   RO     slots with a committed wide set
 ======= ============ ====== ================================================
 
-LISTEN_SET takes effect at the next bank boundary. A write with more than
-three bits set (``[3:0]`` = 0xF) is refused as a whole: the register keeps
-its value and ``set_refused`` is set. Bits above ``[3:0]`` of LISTEN_SET and
+Outside the parameter memory window, bits not listed read 0. LISTEN_SET
+takes effect at the next bank boundary. A write with more than three bits
+set (``[3:0]`` = 0xF) is refused as a whole: the register keeps its value
+and ``set_refused`` is set. Bits above ``[3:0]`` of LISTEN_SET and
 above ``[7:0]`` of COMMIT, and the read-only bits of STATUS, are ignored on
 a write. If a STATUS flag is set by an event in
 the cycle of a write that clears it, the event wins. ``idle`` is 1 after a
@@ -211,12 +218,14 @@ stored and read back, and ignored by the datapath.
 
 64-bit words through the 32-bit port: a write of a low half is held in a
 write holding register and does not reach the memory. A write of a high
-half writes the whole word, with the held low half. A read of a low half
+half writes the whole word, with the held low half, and leaves the write
+holding register as it is. A read of a low half
 returns it and copies the high half of the same word into a read holding
 register, which a read of any high half returns. Software therefore writes
 low then high, and reads low then high, so a 64-bit value is never torn.
 Writes to either half of TIMESTAMP are ignored and leave the write holding
-register unchanged. A core reset clears both holding registers.
+register unchanged. A core reset clears both holding registers, and a
+register reset leaves both as they are.
 
 Commit
 ------
@@ -294,8 +303,9 @@ fifth after it rises, ``out_valid``, ``out_block``, ``out_link``, the output
 samples and ``sw_ack`` are 0, converter beats are neither stored nor counted, and
 ``sw_req`` is ignored. The first beat accepted is the one presented at the
 fifth rising edge of ``clk`` after ``rst_n`` rises. A core reset clears
-every slot's commits, the listen set and the mode (listen, empty set), so
-software commits again after it.
+every slot's commits, the listen set and the mode (listen, empty set, wide
+link 0), so software commits again after it. Neither reset changes the
+parameter memory.
 
 From the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls until
 the fifth after it rises, ``reg_ack`` and ``reg_rdata`` are 0 and
@@ -309,14 +319,15 @@ power-up, the core must not leave reset before that, or it would take the
 request flop's power-up value as an access. The 64 ``clk`` cycles of
 ``rst_n`` cover it, with margin for the core's own synchronizer.
 
-While the core is in reset, the register port accepts no access: a request
-waits, with ``reg_ack`` low, until the core reset ends and is then served.
+While the core is in reset, the register port accepts no new access: a
+request raised then waits, with ``reg_ack`` low, until the core reset ends
+and is then served.
 
-Core reset during an access. An access whose acknowledge the register side
-has already seen completes normally, but a low-half write that it carried
-is lost, because the core reset clears the write holding register. Any other outstanding access is served
-again after the core reset ends (a write may be performed twice, a read
-returns the value after the reset).
+Core reset during an access. An access whose ``reg_ack`` has risen, before
+or during the core reset, completes and is never performed again, but a
+low-half write that it carried is lost. An access that the reset meets
+before its ``reg_ack`` rises is served again after the reset ends (a write
+may be performed twice, a read returns the value after the reset).
 
 Register reset during an access. The core finishes the outstanding access
 and then sees the request low and returns to idle, within the minimum

@@ -53,7 +53,7 @@ have no write mask. A bank fills in 1,024 beats.
 
 A bank is filling, full, in use or free. The packer moves to the other bank
 when it has filled one. If that bank is not free, the packer drops beats
-until it is, and counts them.
+until it is, and counts their samples.
 
 Numeric formats
 ---------------
@@ -132,8 +132,10 @@ Schedule
 --------
 
 At each bank boundary the scheduler takes the full bank and the settings
-in force for it: the mode after any switch request, the listen set, and
-the active sets. It then serves the bank and releases it.
+in force for it: the mode after any switch request and the listen set. Each
+slot's active set is loaded when that slot starts, by the rule of the
+Fluting-DFE interface document (Commit). The scheduler then serves the bank
+and releases it.
 
 Listen mode serves the slots of the listen set that have a committed listen
 set, in ascending slot order. Each slot gets a context change of ``C``
@@ -144,7 +146,9 @@ already in the datapath needs is skipped (a one-slot listen set).
 
 Wide mode serves the committed wide set of the wide link, with one read of
 each bank. The slot stays in the datapath from bank to bank. Entering wide
-mode takes one context change, which starts the wide slot from zero state.
+mode starts the wide slot from zero state. It takes one context change,
+unless the datapath still holds the wide slot from its last block in wide
+mode.
 
 Every change takes exactly ``C`` = 38 cycles, whatever the stage masks.
 The bound is 64 cycles and the design target 56.
@@ -157,9 +161,10 @@ ports. With ``B`` the boundary cycle:
   the previous block's last row. With three slots the last row of the bank
   is in cycle ``B + 3 * (256 + C) - 1``.
 - A slot needs no change when the datapath still holds it from its last
-  block, in the same mode, even if banks with nothing to serve came in
-  between. Its first row is in cycle ``B + 3``. Any other slot gets a
-  change, including a listen slot after wide mode on the same slot.
+  block, in the same mode, even if banks with nothing to serve, in either
+  mode, came in between. Its first row is in cycle ``B + 3``. Any other slot
+  gets a change, including a listen slot after wide mode served the same
+  slot.
 - A bank is released in the cycle after its last row, or in cycle ``B``
   when there is nothing to serve. The scheduler takes no bank for 16 cycles
   after a release, which never delays a legal configuration.
@@ -274,6 +279,15 @@ registers each 12 x 12 product over two stages, every 32-bit phase sum,
 the carry-save trees of the filters and the gain, and every SRAM input and
 output next to the macro. The converter bus arrives 350 ps after the mean
 clock, so the first packer stage is a plain register.
+
+The SRAM macros have only the kit's typical Liberty models
+(``fakeram_256x64``, ``fakeram7_64x256`` and ``fakeram7_128x64``, with the
+one operating condition ``tt_1.0_25.0``), which are read at the slow and
+the fast corner alike. Their 10% cell-delay derate stretches the clock to
+output but not the setup and hold. Every figure that rests on these models
+is therefore an estimate and is marked as one. These are the macros' own
+timing, the setup slack at SS and the hold slack at FF, which include the
+paths at the macros, and every power figure that includes the macros.
 
 Size and outline
 ----------------
@@ -448,7 +462,8 @@ settings (``flow/cts_prepare.tcl``, ``flow/cts_finish.tcl``):
 - The constraints are read again once the tree is final, so that the port
   budgets count from a register at the finished tree's mean arrival, and
   setup and hold are repaired at both corners. Hold repair may use the HB delay cells, one of
-  which covers an SRAM input's 50 ps of hold.
+  which covers an SRAM input's 50 ps of hold (an estimate, the same in all
+  three ``fakeram`` models).
 - After routing, the ECO stage (``flow/eco.tcl``) swaps cells for their
   twins of another threshold voltage along the worst setup and hold paths
   and on the drivers of slow nets. No cell moves and no wire changes.
