@@ -15,7 +15,7 @@ CHECK_LEF = $(VIEWS_PINNED) openroad -no_init -no_splash -threads 1 -exit -pytho
 
 # Text views that are committed under views/ and compared by sign-off
 COMMITTED_VIEWS := fluting_dfe.lef fluting_dfe_pins.rst \
-	fluting_dfe_func_ss.lib fluting_dfe_func_ff.lib \
+	fluting_dfe_func_ss.lib fluting_dfe_func_ff.lib fluting_dfe_shift_ss.lib fluting_dfe_shift_ff.lib \
 	fluting_dfe_func.sdc fluting_dfe_shift.sdc
 
 .PHONY: views check-lef views-commit power-report

@@ -15,9 +15,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Every scan flop selects its scan input and every clock gate is open, which
-# is the state in which the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# Hold the scan flops in shift and the clock gates open
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+# which would leave every register behind a gate without a clock. So the
+# scan flops' SE pins are held at 1 and the gates' SE pins at 0: the gate's
+# clock arc is the same as with SE at 1, and its functional enable is timed
+# as in functional mode. The scan_en port then reaches no timed pin.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
 
 # Slow corner variation
 set_timing_derate -early 0.95
@@ -56,6 +61,12 @@ set_input_delay {*}$register -max 4000 [get_ports {reg_req reg_we reg_addr* reg_
 set_input_delay {*}$register -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set_output_delay {*}$register -max 4000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# Shift enable
+# Every pin that scan_en reaches is held above, so its budget times nothing
+# and only gives the port the shift budget of every input.
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Scan chains 0 to 7 on clk
 set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

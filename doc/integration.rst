@@ -145,8 +145,9 @@ Ports                                                 Clock   ``func`` ``shift``
 Every input is driven by a BUFx4_ASAP7_75t_R and every output loaded
 with 10 fF. ``rst_n`` and ``reg_rst_n`` are asynchronous: each reaches its
 synchronizer within one core period (1.0 ns) and has no hold check.
-``scan_en`` is held by case analysis in both modes, so neither the sign-off
-nor the timing models time it (see the open items).
+``scan_en`` is timed to no pin in either mode: ``func`` holds it at 0,
+and ``shift`` holds the scan flops' SE pins at 1 and the clock gates' SE
+pins at 0 in its place (see the open items).
 
 Resets and register port
 ------------------------
@@ -196,12 +197,8 @@ mode, 10 ns) with ``scan_en`` high, which also opens every clock gate.
 Hold ``scan_en`` at 0 in functional operation: the functional mode is
 timed with it at 0.
 
-The top level needs no shift-mode timing model. The block's models are
-written for ``func``, and models written with the ``shift`` constraints
-give the same arcs (in run 14 within 0.19 ps at FF and 0.0005 ps at SS), so
-you time the scan ports in shift mode with the functional models and the
-``shift`` boundary constraints. ``views.py`` writes both and stops if they
-ever differ by more than 0.5 ps.
+Time the scan ports in shift mode with the ``shift`` timing models and
+boundary constraints.
 
 Power
 -----
@@ -253,6 +250,7 @@ View                                      Built by                              
 ``fluting_dfe.gds``                       the final, filled GDS that sign-off reads, copied  no
 ``fluting_dfe.lef``                       ``views.py`` from the layout's ports and M7 straps yes
 ``fluting_dfe_func_ss.lib``, ``_ff.lib``  ``views_liberty.tcl``, one session a corner        yes
+``fluting_dfe_shift_ss.lib``, ``_ff.lib`` ``views_liberty.tcl``, one session a corner        yes
 ``fluting_dfe.v``, ``fluting_dfe_pg.v``   ``views_layout.tcl``, without and with supplies    no
 ``fluting_dfe_SS.spef``, ``_TT``, ``_FF`` the flow's extraction, copied                      no
 ``fluting_dfe_func.sdc``, ``_shift.sdc``  ``views.py`` from the mode constraints             yes
@@ -262,12 +260,25 @@ View                                      Built by                              
 
 The timing models are written by OpenSTA's ``write_timing_model`` from
 the sign-off constraints less ``set_driving_cell``, in a session of their
-own for each corner, since the driver would count into every arc and a
-session with several corners gives the fast model the slow
+own for each mode and corner, since the driver would count into every arc
+and a session with several corners gives the fast model the slow
 clock-to-output. Each model has the setup and hold of every input to its
 clock, the clock-to-output of every output, both clocks with their tree,
 the block's footprint as its area, its leakage, and ``VDD`` and ``VSS``
 as supply pins. SS is 0.63 V and 100 C, FF 0.77 V and 0 C.
+
+``write_timing_model`` leaves out ``set_timing_derate``, so ``views.py``
+moves each port arc by the slack that the derates take at that port, read
+in the same session with and without them, edge by edge. Every input's
+setup and hold move at both corners. A clock-to-output table serves both
+checks, so each output's moves late in the SS model and early in the FF
+model, at the constraints' 10 fF and in proportion at the other loads.
+``views.py`` then times each model at the top level, in a wrapper with the
+boundary constraints, and stops if a port gives over 0.5 ps more slack
+than the block's own timing in that session: every input on setup and
+hold, the outputs on setup at SS and on hold at FF. Time setup with the SS
+models and hold with the FF models (see the open items for the other
+side of the outputs).
 
 The boundary constraints hold each mode's clocks, uncertainty, drivers,
 loads and port budgets, with the budgets moved from the mean arrival to

@@ -29,25 +29,11 @@ foreach query $::unmatched {
 }
 
 # Unconstrained endpoints and unclocked registers
-# OpenSTA passes no clock edge through a clock gate whose test enable is held
-# high, so in shift mode the scan flops alone are held in shift and the gates'
-# test enables are left free, which times the same paths as sign-off does.
-# The gates' test enables are then no endpoints, since sign-off holds them.
-set held {}
-if {$::env(CHECK_MODE) eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
-    foreach inst [$block getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            dict set held "[string map {\\ {}} [$inst getName]]/SE" 1
-        }
-    }
-}
 set report [file join $::env(REPORTS_DIR) check_setup_$::env(CHECK_MODE).txt]
 check_setup -verbose -unconstrained_endpoints -no_clock > $report
 set pins {}
 foreach line [split [exec cat $report] \n] {
-    if {[regexp {^\s+(\S+)$} $line -> pin] && ![dict exists $held $pin]} {
+    if {[regexp {^\s+(\S+)$} $line -> pin]} {
         lappend pins $pin
     }
 }

@@ -167,42 +167,29 @@ proc run {} {
     cd $root
     source $sdc
     cd $here
-    # OpenSTA passes no clock edge through a clock gate whose SE is held at
-    # 1 by case analysis: with shift mode's scan_en at 1, the release run's
-    # report found no latency at the 7,138 registers behind the gates. The
-    # gates' clock arcs are the same with SE free, so the report lifts the
-    # case analysis of each input port that holds a gate's SE at 1, for its
-    # latencies and slews; the mode's data paths are sign-off's.
-    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-    set held {}
-    foreach gate $gates {
-        set enable [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
-        if {[llength $enable] != 1} {
-            error "clock gate [get_full_name $gate] has [llength $enable] SE pins"
-        }
-        if {[sta::pin_sim_logic_value $enable] eq "1"} {
-            lappend held $enable
-        }
-    }
-    set lifted {}
-    if {[llength $held]} {
-        foreach port [get_fanin -to $held -startpoints_only -flat -trace_arcs all] {
-            if {[get_property $port direction] eq "input" && [sta::pin_case_logic_value $port] eq "1"} {
-                lappend lifted [get_full_name $port]
-            }
-        }
-        if {![llength $lifted]} {
-            error "[llength $held] clock gates have SE held at 1 by no input port's case analysis"
-        }
-        foreach name [lsort -unique $lifted] {
-            unset_case_analysis [get_ports $name]
-        }
-    }
-    say "[llength $held] of [llength $gates] clock gates have SE held at 1; case analysis lifted on: [expr {[llength $lifted] ? [join [lsort -unique $lifted] {, }] : {none}}]"
     set_propagated_clock [all_clocks]
     sta::worst_slack_cmd max
     sta::worst_slack_cmd min
     say "constraints read with the clock tree built, clocks propagated, extracted parasitics"
+
+    # Every register clock pin has a clock
+    # A register that the mode's constraints leave without a clock has no
+    # setup or hold check in sign-off.
+    set registers [all_registers -clock_pins]
+    set unclocked {}
+    foreach pin $registers {
+        set latencies {}
+        foreach clock $clocks {
+            set latencies [dict merge $latencies [clock_latencies $pin $clock]]
+        }
+        if {![dict size $latencies]} {
+            lappend unclocked [get_full_name $pin]
+        }
+    }
+    if {[llength $unclocked]} {
+        lappend problems "[llength $unclocked] of [llength $registers] register clock pins have no clock in $mode, such as [join [lrange $unclocked 0 2] {, }]"
+    }
+    say "[expr {[llength $registers] - [llength $unclocked]}] of [llength $registers] register clock pins have a propagated clock in $mode"
 
     # Insertion delay and skew
     if {$corner ne "TT"} {

@@ -74,9 +74,32 @@ say [format "leakage %.4f mW" [expr {$leakage * 1e3}]]
 write_timing_model -library_name $library -cell_name [[ord::get_db_block] getName] $out
 say "wrote $out"
 
+# Measure each port's slack with and without the derates
+# write_timing_model leaves set_timing_derate out of the arcs, so views.py
+# moves each port's arcs by the slack that the derates take at that port,
+# edge by edge. The outputs are measured at the constraints' load and at
+# eight times that load, since the derate grows with the output's delay.
+source [file join [file dirname [info script]] views_slacks.tcl]
+set load [setting VIEWS_LOAD]
+set slacks {}
+lappend slacks [format {"signoff": %s} [port_slacks]]
+set_load [expr {8 * $load}] [all_outputs]
+lappend slacks [format {"signoff_loaded": %s} [port_slacks]]
+unset_timing_derate
+lappend slacks [format {"plain_loaded": %s} [port_slacks]]
+set_load $load [all_outputs]
+lappend slacks [format {"plain": %s} [port_slacks]]
+say [format "port slacks measured at %s and %s fF, with and without the derates" $load [expr {8 * $load}]]
+
+# List the ports for the model's test bench
+set ports {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    lappend ports [format {"%s": "%s"} [get_full_name $port] [get_property $port direction]]
+}
+
 # Write the session's figures for views.py
 set handle [open $facts w]
-puts $handle [format {{"mode": "%s", "corner": "%s", "setup_slack_ps": %.2f, "hold_slack_ps": %.2f, "leakage_mw": %.6f, "clocks": {%s}}} \
-    $mode $corner $setup $hold [expr {$leakage * 1e3}] [join $clocks ", "]]
+puts $handle [format {{"mode": "%s", "corner": "%s", "setup_slack_ps": %.2f, "hold_slack_ps": %.2f, "leakage_mw": %.6f, "clocks": {%s}, "load_ff": %s, "slacks": {%s}, "ports": {%s}}} \
+    $mode $corner $setup $hold [expr {$leakage * 1e3}] [join $clocks ", "] $load [join $slacks ", "] [join $ports ", "]]
 close $handle
 say "wrote $facts"

@@ -30,6 +30,14 @@ committed = "views/fluting_dfe_func_ff.lib"
 built = "build/views/fluting_dfe_func_ff.lib"
 
 [[rebuilt]]
+committed = "views/fluting_dfe_shift_ss.lib"
+built = "build/views/fluting_dfe_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/fluting_dfe_shift_ff.lib"
+built = "build/views/fluting_dfe_shift_ff.lib"
+
+[[rebuilt]]
 committed = "views/fluting_dfe_func.sdc"
 built = "build/views/fluting_dfe_func.sdc"
 
