@@ -107,14 +107,14 @@ reason = "loaded before the acknowledge rises and held until the next access; th
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asserted asynchronously, released through u_core_reset"
 
 # Register port reset
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asserted asynchronously, released through u_reg_reset"
 
 # Power of the sustained workload: three listen slots, the switch to wide and back
