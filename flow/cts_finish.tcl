@@ -2,6 +2,56 @@
 
 set block [ord::get_db_block]
 
+# Take the registers off the trunk
+# The tree builder can leave a register on a net that drives leaf buffers,
+# where it sees the trunk's slow edge: run 17's u_stage2.p1_valid, 39 um
+# from a BUFx24 on a level-5 net, read 67.9 ps at TT against the limit of
+# 60 ps. Each such register moves to the leaf below that net whose buffer
+# is nearest to it.
+set lifted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaves {}
+    set registers {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend leaves [list $inst $output]
+            }
+        } elseif {[[$term getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+            lappend registers $term
+        }
+    }
+    if {![llength $leaves] || ![llength $registers]} {
+        continue
+    }
+    foreach term $registers {
+        lassign [[$term getInst] getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance [lindex $leaf 1]]
+            }
+        }
+        $term disconnect
+        $term connect [lindex $best 1]
+        incr lifted
+        puts [format "cts: %s moved from trunk net %s to %s (%.1f um)" [[$term getInst] getName] [$net getName] \
+            [[lindex $best 1] getName] [ord::dbu_to_microns [lindex $best 0]]]
+    }
+}
+puts "cts: $lifted registers taken off the trunk"
+
 # Find each leaf net of a clock that no clock gate stops, by its driver
 proc free_leaves {block} {
     set leaves {}
