@@ -61,7 +61,7 @@ def session(job):
     libraries = views.corner_libraries(corner, folder)
     table = work / f"power_{corner}.tsv"
     started = time.monotonic()
-    lines = views.openroad(ROOT / "scripts/views_power.tcl", {
+    lines = views.session(ROOT / "scripts/views_power.tcl", {
         "VIEWS_STEP": "power", "VIEWS_DB": str(args.final / "6_final.odb"),
         "VIEWS_SPEF": str(args.spef_dir / f"{corner}.spef"), "VIEWS_PORTS_SDC": str(work / "ports.sdc"),
         "VIEWS_CORNER": corner, "VIEWS_ACTIVITY": str(args.activity), "VIEWS_TABLE": str(table),
@@ -86,7 +86,7 @@ def classify(args, work):
     """Clock role and domain of each instance, and the rate of each clock pin"""
     folder = work / "lib_TT"
     folder.mkdir(parents=True, exist_ok=True)
-    views.openroad(ROOT / "scripts/views_power.tcl", {
+    views.session(ROOT / "scripts/views_power.tcl", {
         "VIEWS_STEP": "classify", "VIEWS_DB": str(args.final / "6_final.odb"), "VIEWS_CORNER": "TT",
         "VIEWS_SDC": str(ROOT / "constraints/func.sdc"), "VIEWS_CLASSES": str(work / "classes.tsv"),
         "VIEWS_CLOCK_PINS": str(work / "clock_pins.tsv"),
