@@ -17,7 +17,9 @@ commit, gave run 14's databases byte for byte through the ECO's final
 database and was stopped while it wrote the ECO's GDS. Run 16, a clean
 clone of fcf95d6 (the same stage inputs) made with one command, gave run
 14's databases and views byte for byte; its final row is its release
-run's.
+run's. Run 17 is the first layout of ac4419f with the new shift
+constraints; its final row is its whole sign-off run's, which failed. Run
+18 mended its misses; its final row is its whole sign-off run's.
 
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================
 Run What changed                   Stage          WNS ps       TNS ps Hold ps Overflow DRC markers     Cell area um2 Record
@@ -43,4 +45,6 @@ Run What changed                   Stage          WNS ps       TNS ps Hold ps Ov
 \                                  ECO (final)    +9.8         0      +4.5    0        0               14,070 final  09_repeatable_runs.rst
 15  second clone of run 14         ECO database   \-           \-     \-      0        0, as run 14    \-            09_repeatable_runs.rst
 16  one command, clean checkout    ECO (final)    +9.8         0      +4.5    0        0, as run 14    14,070 final  10_one_command_release.rst
+17  bridge, shift case, models     ECO (final)    +11.0        0      -11.8   0        0               14,086 final  11_reset_and_shift.rst
+18  trunk registers, route hold    ECO (final)    +11.4        0      -1.9    0        0               14,073 final  11_reset_and_shift.rst
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================
