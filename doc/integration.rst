@@ -11,12 +11,8 @@ in the Fluting-DFE interface document. This guide gives what you need to
 place, feed, clock and time the block.
 
 The views under ``views/``, the pin table and the power figures are from
-run 14's final layout after its ECO (``runs/09_repeatable_runs.rst``).
-Run 16 built the same layout byte for byte from a clean checkout and
-signed it off as release 1.2 (``runs/10_one_command_release.rst``); its
-views are the committed ones, and its power table, which names run 16,
-has the same figures. The outline, the pins
-and the M7 bands are fixed by the pin plan and the same since run 10.
+run 18's final layout after its ECO (``runs/11_reset_and_shift.rst``). Its
+outline, pins and M7 bands are unchanged, because the pin plan fixes them.
 Each figure below names its run.
 
 Outline and pins
@@ -74,11 +70,11 @@ Feed them from M8 straps that cross the block over the M7 straps, with
 V7 vias onto every strap of the strap's own net. The block's static drop
 was computed with each M7 strap fed at y = 30, 80 and 130 um, 63 points a
 rail: put a VDD and a VSS M8 strap next to each of those heights. At
-that feed the drop of run 14 was 2.11% on VDD (14.8 mV) and 2.08% on VSS
-(14.6 mV), against the specification's 3%, at the workload's power of
-90.2 mW at TT
-(the SRAM macros counted with the power that the drop analysis assumes,
-see Power). Your own grid's drop down to those points comes on top.
+that feed the drop of run 18 was 2.11% on VDD (14.7 mV) and 2.08% on VSS
+(14.5 mV), against the specification's 3%, at the workload's power of
+90.2 mW at TT (the SRAM macros counted with the power that the drop
+analysis assumes, see Power). Your own grid's drop down to those points
+comes on top.
 
 Clocks
 ------
@@ -100,21 +96,21 @@ the arrival of the clock at the block's registers after its pin:
 =========== ====== ========= ========= ========= ============
 Clock       Corner Earliest  Latest    Mean      Spread
 =========== ====== ========= ========= ========= ============
-``clk``     SS     378.4 ps  453.1 ps  409.6 ps  74.7 ps
-``clk``     FF     230.4 ps  294.2 ps  262.8 ps  63.8 ps
-``reg_clk`` SS     125.5 ps  139.0 ps  133.0 ps  13.5 ps
-``reg_clk`` FF     79.5 ps   82.1 ps   81.3 ps   2.6 ps
+``clk``     SS     377.3 ps  449.6 ps  405.5 ps  72.3 ps
+``clk``     FF     229.1 ps  299.3 ps  259.8 ps  70.2 ps
+``reg_clk`` SS     126.5 ps  139.9 ps  133.5 ps  13.4 ps
+``reg_clk`` FF     80.1 ps   83.3 ps   81.9 ps   3.2 ps
 =========== ====== ========= ========= ========= ============
 
-These are the 12,124 ``clk`` and 95 ``reg_clk`` registers of run 14,
+These are the 12,124 ``clk`` and 95 ``reg_clk`` registers of run 18,
 timed from the pins with no driver, each register at the midpoint of its
 early and late arrival. The timing models carry the tree as their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The project's
 clock report, which keeps the port's BUFx4 driver ahead of the tree as
-sign-off does, reads 446.9 ps for the ``clk`` mean at SS on the same
+sign-off does, reads 442.1 ps for the ``clk`` mean at SS on the same
 layout.
 
-The block was signed off with 30 ps of setup and 10 ps of hold
+Sign-off times the block with 30 ps of setup and 10 ps of hold
 uncertainty on both clocks, and with 5% early and late derates on cells
 and nets (10% on the SRAM macros, which have a typical view only). Your
 own uncertainty and derates on the paths to the block's pins come on top.
@@ -158,8 +154,9 @@ least 16 ``reg_clk`` cycles. Each is asserted asynchronously and released
 through the block's own synchronizer, so you may release it in any phase
 of its clock. At power-up, release ``rst_n`` no earlier than 30 ns after
 ``reg_rst_n`` falls, so that the register side has cleared its request
-before the core leaves reset. Converter beats are taken from the fifth rising edge of ``clk`` after
-``rst_n`` rises, and a register request from the fifth rising edge of
+before the core leaves reset. Converter beats are taken from the fifth
+rising edge of ``clk`` after ``rst_n`` rises, and a register request from
+the fifth rising edge of
 ``reg_clk`` after ``reg_rst_n`` rises. The Fluting-DFE interface document
 (Resets) gives the cycle-exact behaviour, and what happens when one reset
 meets an access.
@@ -192,10 +189,10 @@ Chain Clock   Length
 8     reg_clk 93
 ===== ======= =======
 
-The lengths are run 14's, the same as run 9's. Shift at 100 MHz on both clocks (the ``shift``
-mode, 10 ns) with ``scan_en`` high, which also opens every clock gate.
-Hold ``scan_en`` at 0 in functional operation: the functional mode is
-timed with it at 0.
+The lengths are run 18's. Shift at 100 MHz on both clocks (the
+``shift`` mode, 10 ns) with ``scan_en`` high, which also opens every clock
+gate. Hold ``scan_en`` at 0 in functional operation: the functional mode
+is timed with it at 0.
 
 Time the scan ports in shift mode with the ``shift`` timing models and
 boundary constraints.
@@ -226,12 +223,11 @@ The SRAM macros are the kit's models, whose Liberty gives each one a
 fixed clock-pin energy and 0.129 mW of leakage at every corner, so their
 figure does not change with access or corner. The drop analysis adds the
 power that the limits file assumes for each macro (the Assumed column,
-26.0 mW in all) to that figure, which is how sign-off reads 90.22 mW at
-TT in run 14: 64.22 mW of the design and 26.0 mW assumed. The table's
-64.16 mW at TT is 0.1% lower, because 1,408 of the 331,708 pins (0.42%)
-take no
-activity when the flow's database, which keeps its modules, is read in
-place of sign-off's flat one.
+26.0 mW in all) to that figure, which is how sign-off reads 90.23 mW at
+TT in run 18: 64.23 mW of the design and 26.0 mW assumed. The table's
+64.17 mW at TT is 0.1% lower, because 1,408 of the 331,784 pins (0.42%)
+take no activity when the flow's database, which keeps its modules, is
+read in place of sign-off's flat one.
 
 Views
 -----
@@ -291,15 +287,11 @@ are equal, because the kit has one set of extraction rules.
 Known limits and open items
 ---------------------------
 
-- The timing models carry no derate: ``write_timing_model`` leaves out
-  ``set_timing_derate`` (models written with and without the 5% derates
-  were equal in run 9). Timed as a black box with the boundary constraints,
-  the models therefore do not give the block's own slack at its ports. In
-  run 9, at SS they left 40 to 78 ps more setup slack at the inputs and
-  21 to 29 ps less at the outputs than sign-off, and at FF 13 to 42 ps
-  more hold slack at the inputs and 19 to 29 ps more at the outputs. Keep
-  that much hold margin at the block's pins, and time the top level flat
-  for its sign-off.
+- One clock-to-output table serves both checks, so in run 18 the SS
+  models give up to 72.4 ps too much hold slack at the outputs
+  (``scan_out[6]``) and the FF models up to 20.1 ps too much setup slack
+  (``sw_ack``). Time setup with the SS models and hold with the FF
+  models.
 - ``scan_en`` is static in both modes, so its own timing to the scan flops
   and clock gates is not checked. Change it only while the clocks are
   stopped, or leave several shift periods around each change, until a
@@ -307,17 +299,15 @@ Known limits and open items
 - The idle figures are bounds from the timer, not a simulation with
   ``adc_valid`` low.
 - The SRAMs' power is that of the kit's models (see Power).
-- Hold inside the block keeps little margin at FF: +4.5 ps in run 14's
-  sign-off, on the port path from ``sw_req`` to ``u_control.request``,
-  after the ECO's hold rounds (it aims at 5 ps). The block is signed off
-  with 10 ps of hold uncertainty, but the paths inside it keep only that
-  much more for a flat top-level timing whose extraction or derates
-  differ from the block's own.
-- The GDS passed the kit's DRC deck on the windows that the sign-off
-  run and the further draws checked: 289 of the 442 windows in nine
-  draws (run 16's release run and seeds 1 to 4, and seeds 5 to 8 on run
-  14's GDS, which is the same layout). The other 153, most of them over
-  the memories, were never checked; the release 1.2 record lists them.
+- Hold at FF misses by 1.9 ps in run 18's sign-off, in both modes, so
+  the block is not signed off. The one failing endpoint is the scan input
+  of the first flop of chain 4
+  (``u_datapath.u_stage1.g_tree[2].g_level[0].g_adder[0].second[29]``),
+  on the port path from ``scan_in[4]``. Until it is closed, give
+  ``scan_in[4]`` at least 1.9 ps more hold than its 0 ps minimum.
+- The GDS passed the kit's DRC deck on the 89 of the die's 442 windows
+  that run 18's sign-off run checked. The other 353 windows were not
+  checked on this layout.
 - The layout repeats exactly only in a folder of the same path length:
   the flow runs with address randomization off, since OpenROAD's repairs
   order their work by memory address, and the path's length still moves

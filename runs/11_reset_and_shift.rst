@@ -194,12 +194,14 @@ wire                                     600,470 um   600,217 um
 ======================================== ============ ============
 
 Open: the hold miss. The path from ``scan_in[4]`` runs through two
-buffers to the SI of chain 4's first flop, which sits behind the clock
-gate of ``u_stage1`` and so is clocked after the mean arrival that the
-port's budget counts from. The route stage left it at its 10 ps margin
-on the estimate, and the routed wires took 18 ps more. The ECO took both
-buffers to the slowest threshold voltage and cannot add a cell. Not
-tried for lack of time in this session: a larger hold margin on the port
-paths in the route stage, or a first flop of the chain that no gate
-clocks. The release run and the further DRC draws were not run on run
+buffers to the SI of chain 4's first flop, whose leaf is clocked 42 ps
+after the register that the port budgets count from (296 ps against
+254 ps at FF), so the port's 0 ps minimum leaves it 42 ps of hold to
+find in the wires. The route stage left it at its 10 ps margin on the
+estimate, and the routed wires took 12 ps more. The ECO took both buffers
+to the slowest threshold voltage and cannot add a cell. Not tried for
+lack of time in this session: clocking the chains' first flops near the
+mean arrival, as the clock tree stage already clocks the other port
+registers, or a larger hold margin on the port paths in the route stage.
+The release run and the further DRC draws were not run on run
 18; its sign-off run checked 89 of the die's 442 DRC windows.

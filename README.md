@@ -52,8 +52,9 @@ views are committed.
 What is open or limited (the run record lists each):
 - Hold at FF is -1.9 ps in both modes (`signoff/pending`), from
   `scan_in[4]` to the first flop of chain 4 (`u_stage1`'s `second[29]`),
-  which a clock gate clocks late. Both buffers of the path are at the
-  slowest threshold voltage, and the ECO adds no cells.
+  whose leaf is clocked 42 ps after the register that the port budgets
+  count from. Both buffers of the path are at the slowest threshold
+  voltage, and the ECO adds no cells.
 - The timing models' outputs are optimistic on the side that their
   corner does not serve: the SS models on hold by up to 72.4 ps
   (`scan_out[6]`), the FF models on setup by up to 20.1 ps (`sw_ack`)
