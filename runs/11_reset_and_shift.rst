@@ -88,7 +88,11 @@ block times with ``set_max_delay -ignore_clock_latency``, read 278 ps and
 
 One clock-to-output table serves both setup and hold, so the SS models'
 outputs stay optimistic on hold and the FF models' on setup. Those figures
-are listed, not judged.
+are listed, not judged. Given run 18's raw models from
+``write_timing_model``, with no arc moved (a copy of ``build/views`` and
+``views.py``'s own comparison), the check stopped as it must::
+
+    bad_models FAIL: the func FF model gives 266.80 ps more slack than the block at rst_n setup rise
 
 Run 17
 ------
