@@ -78,20 +78,23 @@ say "wrote $out"
 # write_timing_model leaves set_timing_derate out of the arcs, so views.py
 # moves each port's arcs by the slack that the derates take at that port,
 # edge by edge. The outputs are measured at the constraints' load and at
-# eight times that load, since the derate grows with the output's delay.
+# VIEWS_LOAD_STEP times that load, since the derate grows with the output's
+# delay. The block's own slacks, with the derates, are what views.py times
+# each model against.
 source [file join [file dirname [info script]] views_slacks.tcl]
 set load [setting VIEWS_LOAD]
+set loaded [expr {[setting VIEWS_LOAD_STEP] * $load}]
 set slacks {}
-lappend slacks [format {"signoff": %s} [port_slacks]]
-set_load [expr {8 * $load}] [all_outputs]
-lappend slacks [format {"signoff_loaded": %s} [port_slacks]]
+lappend slacks [format {"block": %s} [port_slacks]]
+set_load $loaded [all_outputs]
+lappend slacks [format {"block_loaded": %s} [port_slacks]]
 unset_timing_derate
 lappend slacks [format {"plain_loaded": %s} [port_slacks]]
 set_load $load [all_outputs]
 lappend slacks [format {"plain": %s} [port_slacks]]
-say [format "port slacks measured at %s and %s fF, with and without the derates" $load [expr {8 * $load}]]
+say [format "port slacks measured at %s and %s fF, with and without the derates" $load $loaded]
 
-# List the ports for the model's test bench
+# List the ports for the model's wrapper
 set ports {}
 foreach port [concat [all_inputs] [all_outputs]] {
     lappend ports [format {"%s": "%s"} [get_full_name $port] [get_property $port direction]]
