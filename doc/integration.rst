@@ -164,7 +164,7 @@ meets an access.
 The register port is a four-phase handshake on ``reg_clk``: raise
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid, hold
 them until ``reg_ack`` rises, then lower ``reg_req`` and wait for
-``reg_ack`` to fall before the next request. An access takes at most nine
+``reg_ack`` to fall before the next request. An access takes at most ten
 ``reg_clk`` edges from the edge that samples ``reg_req`` to ``reg_ack``,
 counting the edge that samples ``reg_req`` as the first.
 

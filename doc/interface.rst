@@ -145,10 +145,12 @@ The register port is a four-phase handshake synchronous to ``reg_clk``.
 
 An access takes five ``reg_clk`` edges from the edge that samples
 ``reg_req`` high to ``reg_ack`` high, counting the edge that samples
-``reg_req`` as the first. A COMMIT of one set takes six and a COMMIT of all
-eight sets eight. A synchronizer that resolves late adds one edge, so no
-access takes more than nine. ``reg_rdata`` is 0 except while ``reg_ack`` is
-high for a read.
+``reg_req`` as the first, and six when that edge is the first after the one
+at which ``reg_ack`` fell. A COMMIT of one set takes one edge more and a
+COMMIT of all eight sets three more. A COMMIT of one wide set can take one
+edge less when ``reg_clk`` is slower than 100 MHz. A synchronizer that
+resolves late adds one edge, so no access takes more than ten. ``reg_rdata``
+is 0 except while ``reg_ack`` is high for a read.
 
 Register map
 ------------
@@ -295,7 +297,7 @@ rst_n       64 ``clk`` cycles            core pipeline, scheduler, core side of
                                          together
 reg_rst_n   16 ``reg_clk`` cycles        register side of the bridge, and an
                                          access outstanding in the core (at most
-                                         nine ``reg_clk`` cycles)
+                                         ten ``reg_clk`` cycles)
 =========== =========================== ======================================
 
 From the third rising edge of ``clk`` after ``rst_n`` falls until the
