@@ -305,9 +305,9 @@ Known limits and open items
   from ``scan_in[4]``: keep that port's hold at the top level to its
   0 ps minimum or above, with your own margin on top.
 - The GDS passed the kit's DRC deck on the 89 of the die's 442 windows
-  that run 21's sign-off run checked, and on the release run's four
-  further draws: 237 of the 442 windows passed, and 205 were never
-  checked on this layout.
+  that run 21's sign-off run checked, on the release run's four
+  further draws and on eight more draws of the same GDS: 309 of the 442
+  windows passed, and 133 were never checked on this layout.
 - The layout repeats exactly only in a folder of the same path length:
   the flow runs with address randomization off, since OpenROAD's repairs
   order their work by memory address, and the path's length still moves

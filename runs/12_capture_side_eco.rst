@@ -155,7 +155,22 @@ checks and the power table, and then four further DRC draws::
     drc_windows: distinct windows passed: 237 of 442; never checked: 205
     drc_windows PASS: 237 of 442 windows passed in 5 draws, 205 never checked (9 s)
 
-Open: the 205 windows that no draw checked, and the timing models'
+Eight further draws then ran on the same GDS at f2d7ac7, whose flow
+inputs are 7a322c9's: ``signoff run signoff/fluting_dfe.toml --only drc
+--seed N --out build/signoff/drc_seed_N`` for seeds 5 to 12, four at a
+time (the commands of ``make drc-seeds DRC_SEEDS='5 6 7 8 9 10 11 12'``),
+and ``scripts/drc_windows.py`` over the release run's folder and seeds 1
+to 12. All eight passed, with 19, 14, 13, 8, 7, 4, 5 and 2 windows not in
+an earlier draw::
+
+    drc_windows: distinct windows passed: 309 of 442; never checked: 133
+    drc_windows PASS: 309 of 442 windows passed in 13 draws, 133 never checked (31 s)
+
+Of the 133, 89 lie in the south row and the four northmost rows, and
+most of the rest over the two bank columns (columns 0 to 5) and the
+context memory (columns 14 to 17 of rows 0 to 4).
+
+Open: the 133 windows that no draw checked, and the timing models'
 outputs on the side that their corner does not serve (``signoff/pending``:
 the SS models up to +72.6 ps on hold at ``scan_out[6]``, the FF models up
 to +19.7 ps on setup at ``sw_ack``). The three clock buffers under the

@@ -55,9 +55,11 @@ What is open or limited (the run record lists each):
 - Hold at FF is +2.6 ps, under the ECO's own 5 ps aim, on `scan_in[4]`
   into chain 4's first flop, whose register and leaf buffer have no
   further twin.
-- DRC: the kit's deck passed on 237 of the die's 442 windows, in the
-  sign-off run's draw and the release run's four further draws
-  (`make drc-seeds`); 205 windows were never checked on this layout.
+- DRC: the kit's deck passed on 309 of the die's 442 windows, in the
+  sign-off run's draw, the release run's four further draws
+  (`make drc-seeds`) and eight more on the same GDS (seeds 5 to 12, in
+  the run record); 133 windows were never checked on this layout, most in
+  the south row, the four northmost rows and over the memories.
 - A run repeats its layout only at the same path length (above).
 - The formal harness repeats the top level's wiring of the buffer,
   control and registers.
@@ -95,7 +97,7 @@ wherever a path or a figure includes the macros.
 | Starting utilization | 46% | 46.1% (cells and macros over the fixed core) | `flow/floorplan.py` |
 | Detailed routing | no marker | 0 markers after 8 passes (21,851 in the first, run 18's route); the route stage took 4,549 s and 35.3 GB at 12 threads | flow, `signoff run`, routing |
 | Static IR drop | 3% a rail | 2.11% (14.7 mV) on VDD and 2.08% (14.5 mV) on VSS, fed at 63 points on the M7 straps of each rail; an estimate, with the SRAMs at their assumed power | `signoff run`, ir |
-| DRC (kit deck) | no violation | 0 violations on the 89 of 442 windows that the sign-off run drew, and on the release run's four further draws: 237 of the 442 windows passed, 205 never checked | `signoff run`, drc |
+| DRC (kit deck) | no violation | 0 violations on the 89 of 442 windows that the sign-off run drew, on the release run's four further draws and on eight more (seeds 5 to 12, same GDS): 309 of the 442 windows passed, 133 never checked | `signoff run`, drc |
 | Line and branch coverage | 90% | 98.7% and 98.1% | `signoff run`, coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors argued in the specification | `signoff run`, mutants |
 | Bench on gate-level netlists | every run | 24 of 24 pass on the synthesized and final netlists | `signoff run`, gatesim |
