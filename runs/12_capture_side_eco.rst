@@ -97,7 +97,9 @@ The stage took 518 s at 3.9 GB. ``second[29]`` stays under the ECO's
 5 ps aim: its register has no slower twin and its leaf buffer no faster
 one. A guard was then added for a register that steps slower, on the
 setup at its own outputs (7a322c9), and the ECO stage run again with it
-wrote the same final database, byte for byte.
+wrote the same final database, byte for byte. So did a run of the stage
+at 6773fe3, which reads a cell's inputs, outputs and clock pin with one
+proc.
 
 The sign-off configuration's frozen check first failed on the three
 clock buffers, which its clock tree item counts as changes::
@@ -160,8 +162,10 @@ inputs are 7a322c9's: ``signoff run signoff/fluting_dfe.toml --only drc
 --seed N --out build/signoff/drc_seed_N`` for seeds 5 to 12, four at a
 time (the commands of ``make drc-seeds DRC_SEEDS='5 6 7 8 9 10 11 12'``),
 and ``scripts/drc_windows.py`` over the release run's folder and seeds 1
-to 12. All eight passed, with 19, 14, 13, 8, 7, 4, 5 and 2 windows not in
-an earlier draw::
+to 12. ``make drc-seeds DRC_SEEDS='1 2 3 4 5 6 7 8 9 10 11 12'
+SIGNOFF_FLAGS=--release`` repeats the draws one after another and writes
+the same count to ``build/signoff/drc_windows.txt``. All eight passed,
+with 19, 14, 13, 8, 7, 4, 5 and 2 windows not in an earlier draw::
 
     drc_windows: distinct windows passed: 309 of 442; never checked: 133
     drc_windows PASS: 309 of 442 windows passed in 13 draws, 133 never checked (31 s)

@@ -18,7 +18,8 @@ Run 21 is the ECO stage of commit 80f72b8 on run 18's routed layout,
 whose stage inputs the commit keeps (synthesis to routing built from
 aba3050's inputs), in `/work/main` with `build/` a link to
 `/var/cache/fluting_build`, made with `make eco CPUS=0-11`; with 7a322c9's
-added guard the stage writes the same final database byte for byte. Its
+added guard, and at head's `flow/eco.tcl` (6773fe3), the stage writes the
+same final database byte for byte. Its
 whole sign-off run, `signoff run --record`, ended `SIGNOFF PASS` with 30
 checks passed, `func` and `shift` both timed at SS, TT and FF. The
 release run (`make release RUN='run 21'`, at 7a322c9) ended `SIGNOFF PASS`
