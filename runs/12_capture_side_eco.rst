@@ -163,8 +163,9 @@ inputs are 7a322c9's: ``signoff run signoff/fluting_dfe.toml --only drc
 time (the commands of ``make drc-seeds DRC_SEEDS='5 6 7 8 9 10 11 12'``),
 and ``scripts/drc_windows.py`` over the release run's folder and seeds 1
 to 12. ``make drc-seeds DRC_SEEDS='1 2 3 4 5 6 7 8 9 10 11 12'
-SIGNOFF_FLAGS=--release`` repeats the draws one after another and writes
-the same count to ``build/signoff/drc_windows.txt``. All eight passed,
+SIGNOFF_FLAGS=--release`` runs the same commands one after another and
+writes its count to ``build/signoff/drc_windows.txt``; it was not run in
+that form. All eight passed,
 with 19, 14, 13, 8, 7, 4, 5 and 2 windows not in an earlier draw::
 
     drc_windows: distinct windows passed: 309 of 442; never checked: 133
