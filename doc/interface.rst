@@ -266,7 +266,8 @@ Meeting requests
 Parameter memory. The block uses the memory for commit reads (part of the
 COMMIT access itself) and for timestamp writes at the start of each bank
 read. A timestamp write has priority, and a register access waits for it
-(one cycle). Loads of the active sets do not use the memory.
+(one cycle, which the access lengths under Register port include). Loads
+of the active sets do not use the memory.
 
 Commit during a load. The active set changes in one cycle and the load
 takes it in one cycle, so the block loads either the set before or the set

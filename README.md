@@ -61,11 +61,6 @@ What is open or limited (the run record lists each):
   (`make drc-seeds`) and eight more on the same GDS (seeds 5 to 12, in
   the run record); 133 windows were never checked on this layout, most in
   the south row, the four northmost rows and over the memories.
-- Register access lengths (interface document, Register port) are
-  counted from the bridge's RTL for a converter that meets no timestamp
-  write. A parameter-memory read that meets one waits a `clk` cycle and,
-  on silicon, can take one edge more than five; the longest access, ten
-  edges, keeps its margin. This was reasoned, not simulated.
 - The bench's host never raises a request at the first `reg_clk` edge
   after `reg_ack` falls, so the access that takes one edge more for that
   reason is not exercised, and the bench's edge limits do not count it.
