@@ -13,14 +13,13 @@ ASAP7 hard macro, `fluting_dfe`, clocked at 1.0 GHz, with eight SRAM macros.
 
 ## Status: Release 1.4
 
-Release 1.4 is the layout and views of run 21 (`runs/12_capture_side_eco.rst`).
-Run 21 is the ECO stage of commit 80f72b8 on run 18's routed layout,
-whose stage inputs the commit keeps (synthesis to routing built from
-aba3050's inputs), in `/work/main` with `build/` a link to
-`/var/cache/fluting_build`, made with `make eco CPUS=0-11`; with 7a322c9's
-added guard, and at head's `flow/eco.tcl` (6773fe3), the stage writes the
-same final database byte for byte. Its
-whole sign-off run, `signoff run --record`, ended `SIGNOFF PASS` with 30
+Release 1.4 is the layout and views of run 21 (`runs/12_capture_side_eco.rst`):
+the ECO stage of commit 80f72b8 (`make eco CPUS=0-11`) on run 18's routed
+layout, in `/work/main` with `build/` a link to `/var/cache/fluting_build`.
+The stages from synthesis to routing have aba3050's inputs, which 80f72b8
+keeps. The ECO stage at 7a322c9 (one more setup guard) and at 6773fe3
+(the `flow/eco.tcl` at head) writes the same final database byte for
+byte. Run 21's whole sign-off run, `signoff run --record`, ended `SIGNOFF PASS` with 30
 checks passed, `func` and `shift` both timed at SS, TT and FF. The
 release run (`make release RUN='run 21'`, at 7a322c9) ended `SIGNOFF PASS`
 with 31 checks passed, `record` among them (every figure within 2% of
