@@ -6,7 +6,7 @@ CPUS ?= 0-7
 ROUTE_THREADS ?= 12
 ROUTE_CPUS ?= 0-11
 
-WORK ?= $(CURDIR)/build/flow
+WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/fluting_dfe/base
 REPORTS := $(WORK)/reports/asap7/fluting_dfe/base
 ECO_RESULTS := $(WORK)/results/asap7/fluting_dfe/eco
@@ -28,8 +28,21 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # same checkout path with the same command line (runs/09_repeatable_runs.rst).
 FIXED_ADDRESSES := setarch $(shell uname -m) --addr-no-randomize
 
-orfs_on = $(FIXED_ADDRESSES) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(1) \
+# With fixed addresses, a stage still followed the sizes of its paths and
+# of its environment, and a checkout at another path, or a shell with other
+# variables, gave another layout. So every flow stage sees the design's
+# inputs at FIXED_ROOT and build/ at FIXED_BUILD, in a mount namespace of
+# its own, with a fixed environment (flow/fixed_paths.sh), and a run
+# repeats its layout from a checkout at any path (runs/13_fixed_paths.rst).
+# The two paths have the lengths of the checkout and build folder of the
+# runs before (10 and 24 characters).
+FIXED_ROOT := /tmp/flute
+FIXED_BUILD := /tmp/flute_build_mounted
+FIXED_PATHS := sh flow/fixed_paths.sh $(FIXED_ROOT) $(FIXED_BUILD)
+FIXED_WORK := $(FIXED_ROOT)/build/flow
+
+orfs_on = $(FIXED_PATHS) $(FIXED_ADDRESSES) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FIXED_ROOT)/flow/config.mk WORK_HOME=$(FIXED_WORK) NUM_CORES=$(1) \
 	DONT_USE_CELLS='$(DONT_USE)'
 ORFS = $(call orfs_on,$(THREADS))
 ORFS_ROUTE = $(call orfs_on,$(ROUTE_THREADS))
@@ -43,53 +56,54 @@ OPENROAD := $(PINNED) openroad -no_init -threads $(THREADS) -exit
 # changes, because a fresh checkout gives every file a new date.
 synth:
 	$(STAGE) synth --result $(RESULTS)/1_synth.odb \
-	    --inputs flow/config.mk flow/synth.tcl constraints/func.sdc $(RTL) \
+	    --inputs flow/fixed_paths.sh flow/config.mk flow/synth.tcl constraints/func.sdc $(RTL) \
 	    -- $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 floorplan: synth
 	$(STAGE) floorplan --result $(RESULTS)/2_floorplan.odb --after $(RESULTS)/1_synth.odb.sha256 \
-	    --inputs flow/config.mk flow/layout.mk flow/floorplan.py flow/pin_plan.py flow/scan_insert.tcl flow/pdn.tcl \
+	    --inputs flow/fixed_paths.sh flow/config.mk flow/layout.mk flow/floorplan.py flow/pin_plan.py flow/scan_insert.tcl flow/pdn.tcl \
 	    -- python3 flow/floorplan.py --config flow/config.mk flow/layout.mk --stat $(REPORTS)/synth_stat.txt \
 	        --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(WORK)/floorplan \
 	    -- $(ORFS) do-floorplan
 
 place: floorplan
 	$(STAGE) place --result $(RESULTS)/3_place.odb --after $(RESULTS)/2_floorplan.odb.sha256 \
-	    --inputs flow/config.mk flow/layout.mk flow/scan_stitch.tcl flow/resize_prepare.tcl flow/place_finish.tcl \
+	    --inputs flow/fixed_paths.sh flow/config.mk flow/layout.mk flow/scan_stitch.tcl flow/resize_prepare.tcl flow/place_finish.tcl \
 	    -- $(ORFS) do-place
 
 cts: place
 	$(STAGE) cts --result $(RESULTS)/4_cts.odb --after $(RESULTS)/3_place.odb.sha256 \
-	    --inputs flow/config.mk flow/layout.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_common.tcl constraints/func.sdc \
+	    --inputs flow/fixed_paths.sh flow/config.mk flow/layout.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_common.tcl constraints/func.sdc \
 	    -- $(ORFS) do-cts
 
 # Detailed routing is most of the run, so it takes twelve threads, a
 # fixed count of its own so that its result repeats.
 route: cts
 	$(STAGE) route --result $(RESULTS)/5_route.odb --after $(RESULTS)/4_cts.odb.sha256 \
-	    --inputs flow/config.mk flow/layout.mk flow/global_route_prepare.tcl flow/global_route_finish.tcl \
+	    --inputs flow/fixed_paths.sh flow/config.mk flow/layout.mk flow/global_route_prepare.tcl flow/global_route_finish.tcl \
 	    -- $(ORFS) do-5_1_grt \
 	    -- taskset -c $(ROUTE_CPUS) $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: route
 	$(STAGE) finish --result $(RESULTS)/6_final.gds --after $(RESULTS)/5_route.odb.sha256 \
-	    --inputs flow/config.mk flow/layout.mk \
+	    --inputs flow/fixed_paths.sh flow/config.mk flow/layout.mk \
 	    -- $(ORFS) do-finish \
 	    -- $(ORFS) do-gds
 
 eco: finish
 	$(STAGE) eco --result $(ECO_RESULTS)/6_final.gds --after $(RESULTS)/6_final.gds.sha256 \
-	    --inputs flow/config.mk flow/layout.mk flow/eco.tcl constraints/func.sdc \
+	    --inputs flow/fixed_paths.sh flow/config.mk flow/layout.mk flow/eco.tcl constraints/func.sdc \
 	    -- mkdir -p $(ECO_RESULTS) \
-	    -- $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_RESULTS=$(ECO_RESULTS) \
+	    -- $(ORFS) run RUN_SCRIPT=$(FIXED_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	        ECO_RESULTS=$(FIXED_WORK)/results/asap7/fluting_dfe/eco \
 	    -- $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Placement checks for CI
 ci-place: place
-	$(PINNED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_func \
-	    CHECK_MODE=func CHECK_SDC=$(CURDIR)/constraints/func.sdc
-	$(PINNED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift \
-	    CHECK_MODE=shift CHECK_SDC=$(CURDIR)/constraints/shift.sdc
+	$(PINNED) $(ORFS) run RUN_SCRIPT=$(FIXED_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_func \
+	    CHECK_MODE=func CHECK_SDC=$(FIXED_ROOT)/constraints/func.sdc
+	$(PINNED) $(ORFS) run RUN_SCRIPT=$(FIXED_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift \
+	    CHECK_MODE=shift CHECK_SDC=$(FIXED_ROOT)/constraints/shift.sdc
 	$(MAKE) --no-print-directory check-floorplan place-report
 
 CHECK_DB ?= $(RESULTS)/3_place.odb
@@ -100,8 +114,8 @@ check-floorplan:
 	    --stat $(REPORTS)/synth_stat.txt --chains $(CHECK_CHAINS)
 
 place-report:
-	$(PINNED) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=place_report \
-	    REPORT_DB=3_place.odb REPORT_SDC=$(CURDIR)/constraints/func.sdc
+	$(PINNED) $(ORFS) run RUN_SCRIPT=$(FIXED_ROOT)/flow/report.tcl RUN_LOG_NAME_STEM=place_report \
+	    REPORT_DB=3_place.odb REPORT_SDC=$(FIXED_ROOT)/constraints/func.sdc
 
 # Checks that CI runs
 # The reference model's tests, the bench with coverage and mutants, the
@@ -133,9 +147,9 @@ test-early: ci-place
 # swaps
 FINAL := build/flow/results/asap7/fluting_dfe/eco
 
-# Name the run that made the layout for the power figures, as in
-# make signoff RUN='run 10'
-RUN ?=
+# The name of the run that made the layout, which the power figures carry,
+# as in make signoff RUN='run 10'. Without one, they name the commit.
+RUN ?= the build of commit $(or $(shell git describe --always --dirty --abbrev=7 --match=none 2>/dev/null),(no commit found))
 
 # The whole sign-off run records its figures in runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
@@ -150,7 +164,6 @@ SIGNOFF_OUT = build/signoff/$(if $(filter --release,$(SIGNOFF_FLAGS)),release,fl
 # A failed sign-off run still lets the own checks and the power figures run,
 # so that a failing layout is read in full; the target then fails.
 signoff: eco
-	@test -n "$(RUN)" || { echo "signoff: name the run, as in make signoff RUN='run 10'"; exit 1; }
 	$(MAKE) --no-print-directory views
 	status=0; \
 	signoff run signoff/fluting_dfe.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
