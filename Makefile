@@ -18,24 +18,18 @@ STAGE := taskset -c $(CPUS) python3 flow/stage.py
 # overwrite a value from the design's settings.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-# OpenROAD's repairs order part of their work by memory address. Run 12's
-# clock-tree stage, run twice on its placement, put the same hold buffers
-# into other database slots each time, and detailed routing, which follows
-# that order, differed between runs 12 and 13 from its first pass. With
-# address randomization off, two such stages in folders of one path length
-# gave byte-equal databases; in a folder of another length the order still
-# differed. So the flow runs without it, and a run repeats exactly in the
-# same checkout path with the same command line (runs/09_repeatable_runs.rst).
+# OpenROAD's repairs order part of their work by memory address, so a
+# stage repeats its database only where the addresses repeat: with address
+# randomization off, and with paths and an environment of the same sizes,
+# which the addresses still follow. So every flow stage runs under setarch
+# --addr-no-randomize, in a mount namespace of its own where the design's
+# inputs lie at FIXED_ROOT and build/ at FIXED_BUILD, with a fixed
+# environment (flow/fixed_paths.sh). Two checkouts at other paths, built
+# from other shells, then gave byte-equal databases through the clock tree
+# stage. Their global route databases still differ in one small table,
+# whose cause is not known, and their final layouts have not been compared
+# (runs/09_repeatable_runs.rst, runs/13_fixed_paths.rst).
 FIXED_ADDRESSES := setarch $(shell uname -m) --addr-no-randomize
-
-# With fixed addresses, a stage still followed the sizes of its paths and
-# of its environment, and a checkout at another path, or a shell with other
-# variables, gave another layout. So every flow stage sees the design's
-# inputs at FIXED_ROOT and build/ at FIXED_BUILD, in a mount namespace of
-# its own, with a fixed environment (flow/fixed_paths.sh), and a run
-# repeats its layout from a checkout at any path (runs/13_fixed_paths.rst).
-# The two paths have the lengths of the checkout and build folder of the
-# runs before (10 and 24 characters).
 FIXED_ROOT := /tmp/flute
 FIXED_BUILD := /tmp/flute_build_mounted
 FIXED_PATHS := sh flow/fixed_paths.sh $(FIXED_ROOT) $(FIXED_BUILD)

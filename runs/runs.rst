@@ -24,7 +24,10 @@ raised the route stage's hold aim and was stopped in detailed routing; its
 row is the route stage's own estimate after its last repair. Run 20 added
 delay cells in the ECO and was stopped in the ECO's detailed route. Run
 21 is the ECO stage alone on run 18's routed layout; its final row is its
-whole sign-off run's.
+whole sign-off run's. Run 22 is the first layout built at fixed paths
+with a fixed environment; its final row is its whole sign-off run's. Run 23, a
+second checkout of run 22's commit, was stopped in its detailed routing;
+its row is the router's first pass.
 
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================
 Run What changed                   Stage          WNS ps       TNS ps Hold ps Overflow DRC markers     Cell area um2 Record
@@ -55,4 +58,6 @@ Run What changed                   Stage          WNS ps       TNS ps Hold ps Ov
 19  route hold aim 20 ps           global route   +9.5 est.    \-     +14.4   0        \-              +4.1%         12_capture_side_eco.rst
 20  ECO delay cells, routed        ECO route      \-           \-     \-      \-       400 (pass 0)    \-            12_capture_side_eco.rst
 21  ECO capture-side swaps         ECO (final)    +11.4        0      +2.6    0        0               14,073 final  12_capture_side_eco.rst
+22  fixed paths and environment    ECO (final)    +12.1        0      +2.4    0        0               14,073 final  13_fixed_paths.rst
+23  run 22 from another checkout   detailed route \-           \-     \-      0        31,731 (pass 0) \-            13_fixed_paths.rst
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================

@@ -9,61 +9,68 @@ ASAP7 hard macro, `fluting_dfe`, clocked at 1.0 GHz, with eight SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run 21, the layout of release 1.4 (the script of `make picture`, on the ECO's final database). The two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, and every pin at its place in the pin plan.*
+*Routed layout of run 22 (the script of `make picture`, on the ECO's final database). The two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, and every pin at its place in the pin plan.*
 
-## Status: Release 1.4
+## Status: run 22 signed off
 
-Release 1.4 is the layout and views of run 21 (`runs/12_capture_side_eco.rst`):
-the ECO stage of commit 80f72b8 (`make eco CPUS=0-11`) on run 18's routed
-layout, in `/work/main` with `build/` a link to `/var/cache/fluting_build`.
-The stages from synthesis to routing have aba3050's inputs, which 80f72b8
-keeps. The ECO stage at 7a322c9 (one more setup guard) and at 6773fe3
-(the `flow/eco.tcl` at head) writes the same final database byte for
-byte. Run 21's whole sign-off run, `signoff run --record`, ended `SIGNOFF PASS` with 30
-checks passed, `func` and `shift` both timed at SS, TT and FF. The
-release run (`make release RUN='run 21'`, at 7a322c9) ended `SIGNOFF PASS`
-with 31 checks passed, `record` among them (every figure within 2% of
-`runs/signoff.csv`), and its four further DRC draws passed. The project's
-own checks passed in both runs.
+Run 22 (`runs/13_fixed_paths.rst`) is the layout and views of the flow
+at 69fd4d5, built from an empty `build/` with `make eco CPUS=0-11`. Its
+whole sign-off run, `make signoff RUN='run 22'` at e4b2d08 (the views
+committed), ended `SIGNOFF PASS` with 30 checks passed, `func` and
+`shift` both timed at SS, TT and FF, and the project's own checks and
+power figures passed.
+The four further DRC draws of `make drc-seeds` and four more passed;
+the release run was not run on this layout.
 
-What changed against release 1.3:
-- The ECO swaps the capture side of a hold path that its data-path swaps
-  leave short: the capture register one threshold-voltage step slower and
-  its leaf clock buffer one step faster, each kept only under setup and
-  hold guards (80f72b8). Hold at FF went from -1.9 ps to +2.6 ps in both
-  modes. Three of its swaps are clock leaf buffers, listed under the
-  sign-off configuration's frozen check with their reason.
+What changed against release 1.4 (run 21):
+- Every flow stage runs at fixed paths with a fixed environment
+  (`flow/fixed_paths.sh`), since OpenROAD's repairs order their work by
+  memory address, and the addresses follow the sizes of a stage's paths
+  and environment. Two checkouts at other paths, built from other
+  shells (runs 22 and 23), gave byte-equal databases through the clock
+  tree stage. With the paths fixed and the shell's environment kept, a
+  change of environment had given another clock tree.
+- From global routing on, the same two checkouts' databases still differ
+  in one small table (listed as open below).
+- So run 22 is a new layout of the same inputs. Its ECO made 18
+  data-path and 3 capture-side swaps, two of them clock leaf buffers,
+  which the sign-off configuration's frozen check lists with their
+  reason.
+- `make signoff` without `RUN` names the commit in the power figures;
+  before, it stopped after the whole flow had run.
 
-Release 1.3's changes stand: the register bridge withdraws its request in
-the `reg_clk` cycle that raises `reg_ack` (ac4419f), shift mode clocks
-every register, and the timing models carry the derates in their port
-arcs.
-
-A run repeats its layout exactly only in a checkout whose path has the
-same length as `/work/main`, with a `build/` link target of the same
-length as `/var/cache/fluting_build`, since OpenROAD's repairs order their
-work by memory address (`runs/09_repeatable_runs.rst`). Elsewhere the flow
-gives a layout that differs in detail, and `rebuilt` then fails until its
-views are committed.
+Release 1.4's changes stand: the ECO swaps the capture side of a hold
+path that its data-path swaps leave short (80f72b8), the register bridge
+withdraws its request in the `reg_clk` cycle that raises `reg_ack`
+(ac4419f), shift mode clocks every register, and the timing models carry
+the derates in their port arcs.
 
 What is open or limited (the run record lists each):
 - The timing models' outputs are optimistic on the side that their
-  corner does not serve: the SS models on hold by up to 72.6 ps
-  (`scan_out[6]`), the FF models on setup by up to 19.7 ps (`sw_ack`)
+  corner does not serve: the SS models on hold by up to 74.5 ps
+  (`scan_out[6]`), the FF models on setup by up to 21.3 ps (`sw_ack`)
   (`signoff/pending`). One clock-to-output table serves both checks, so
   time setup with the SS models and hold with the FF models.
-- Hold at FF is +2.6 ps, under the ECO's own 5 ps aim, on `scan_in[4]`
+- Hold at FF is +2.4 ps, under the ECO's own 5 ps aim, on `scan_in[4]`
   into chain 4's first flop, whose register and leaf buffer have no
   further twin.
-- DRC: the kit's deck passed on 309 of the die's 442 windows, in the
-  sign-off run's draw, the release run's four further draws
-  (`make drc-seeds`) and eight more on the same GDS (seeds 5 to 12, in
-  the run record); 133 windows were never checked on this layout, most in
-  the south row, the four northmost rows and over the memories.
+- DRC: the kit's deck passed on 291 of the die's 442 windows, in the
+  sign-off run's draw, the four further draws of `make drc-seeds` and
+  four more (seeds 5 to 8, in the run record); 151 windows were never
+  checked on this layout.
+- Repeatability from another checkout is shown only through the clock
+  tree stage. The global route databases of runs 22 and 23, and of a
+  third checkout, differ in one small table. The cause is not known.
+  Their route guides and logs are equal, and so is the detailed router's
+  log as far as it was compared. Run 23's final layout was not compared
+  with run 22's before this record. So a `make signoff` from a checkout
+  elsewhere may still fail `rebuilt`.
+- The release run (`make release`) was not run on run 22: its whole
+  sign-off run and the DRC draws were.
+- The flow stages need root or user namespaces (`unshare`).
 - The bench's host never raises a request at the first `reg_clk` edge
   after `reg_ack` falls, so the access that takes one edge more for that
   reason is not exercised, and the bench's edge limits do not count it.
-- A run repeats its layout only at the same path length (above).
 - The formal harness repeats the top level's wiring of the buffer,
   control and registers.
 
@@ -74,21 +81,21 @@ commit ac4419f (the register bridge).
 
 ## Targets and results
 
-All figures are run 21's final layout (the ECO's), from run 21's sign-off
-run unless named otherwise (`runs/12_capture_side_eco.rst`). Setup at SS,
+All figures are run 22's final layout (the ECO's), from run 22's sign-off
+run unless named otherwise (`runs/13_fixed_paths.rst`). Setup at SS,
 hold at FF and the power rest on the kit's typical-only SRAM models
 (`fakeram_256x64`, `fakeram7_64x256` and `fakeram7_128x64`, one operating
 condition, tt_1.0_25.0, read at every corner), so they are estimates
 wherever a path or a figure includes the macros.
 
-| Target (specification) | Bound | Measured (run 21) | Where from |
+| Target (specification) | Bound | Measured (run 22) | Where from |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | +11.4 ps in `func` after the ECO (+11.4 ps routed), +826.0 ps in `shift`; an estimate at the SRAM paths | `signoff run`, slack |
-| Hold at FF, 10 ps uncertainty | 0 ps | +2.6 ps in `func` and in `shift`, with every register clocked in both (-8.5 ps routed in the ECO's timer, before 20 data-path and 4 capture-side swaps); +14.4 ps at TT, +12.2 ps at SS; an estimate at the SRAM paths | `signoff run`, slack |
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | +12.1 ps in `func` after the ECO (+12.1 ps routed), +824.2 ps in `shift`; an estimate at the SRAM paths | `signoff run`, slack |
+| Hold at FF, 10 ps uncertainty | 0 ps | +2.4 ps in `func` and in `shift`, with every register clocked in both (-8.9 ps routed in the ECO's timer, before 18 data-path and 3 capture-side swaps); +12.0 ps at TT, +15.2 ps at SS; an estimate at the SRAM paths | `signoff run`, slack |
 | Slew and capacitance | Liberty | no pin over after the ECO | `signoff run`, electrical |
-| Register clock-pin slew at TT | 60 ps | 44.5 ps at `u_control.request_link[0]`; 0 of 12,219 pins over | `signoff run`, clocks |
-| Clock tree budget (clk, extracted, SS / FF) | insertion 550 / 360 ps, skew 100 / 100 ps | SS: 485.3 ps max (442.1 mean), skew 72.4 ps; FF: 312.9 ps max (272.5 mean), skew 71.5 ps; the same in `shift`, where 12,227 of 12,227 register clock pins have a clock | `scripts/clock_report.tcl` |
-| Port register skew at SS | 50 ps | 30.2 ps | `signoff run`, clocks |
+| Register clock-pin slew at TT | 60 ps | 47.2 ps at `u_control.request_link[0]`; 0 of 12,219 pins over | `signoff run`, clocks |
+| Clock tree budget (clk, extracted, SS / FF) | insertion 550 / 360 ps, skew 100 / 100 ps | SS: 484.8 ps max (441.8 mean), skew 72.2 ps; FF: 312.9 ps max (272.3 mean), skew 71.7 ps; the same in `shift`, where 12,227 of 12,227 register clock pins have a clock | `scripts/clock_report.tcl` |
+| Port register skew at SS | 50 ps | 30.9 ps | `signoff run`, clocks |
 | Die area (goal) | 41,291 um2 | 41,290.6 um2 (254.88 x 162.00 um, fixed) | `signoff run`, goals |
 | Pin plan | every pin at its planned track | 228 of 228 on the final layout, M7 bands clear of every routed wire | `scripts/check_floorplan.py` |
 | Listen-mode context change | 64 cycles | 38 on the RTL, 38 on the final netlist | bench `test=workload`, `FIGURE context_change_cycles`; gatesim |
@@ -96,17 +103,17 @@ wherever a path or a figure includes the macros.
 | Three listen links a bank | 960 cycles | 882 on the RTL, 882 on the final netlist | bench, `FIGURE listen_bank_cycles`; gatesim |
 | Dropped samples at 2.0 GS/s | 0 | 0 on the RTL, 0 on the final netlist | bench, `FIGURE dropped_samples`; gatesim |
 | Synthesized cells | 102,000 (1.5 x 68,000) | 90,337 | `signoff run`, size |
-| SLVT share of cells | 25% | 0.26% (244 of 94,115 standard cells) | `scripts/cell_share.py` |
+| SLVT share of cells | 25% | 0.26% (243 of 94,115 standard cells) | `scripts/cell_share.py` |
 | Starting utilization | 46% | 46.1% (cells and macros over the fixed core) | `flow/floorplan.py` |
-| Detailed routing | no marker | 0 markers after 8 passes (21,851 in the first, run 18's route); the route stage took 4,549 s and 35.3 GB at 12 threads | flow, `signoff run`, routing |
+| Detailed routing | no marker | 0 markers after 7 passes (31,731 in the first); the route stage took 3,801 s and 35.5 GB at 12 threads | flow, `signoff run`, routing |
 | Static IR drop | 3% a rail | 2.11% (14.7 mV) on VDD and 2.08% (14.5 mV) on VSS, fed at 63 points on the M7 straps of each rail; an estimate, with the SRAMs at their assumed power | `signoff run`, ir |
-| DRC (kit deck) | no violation | 0 violations on the 89 of 442 windows that the sign-off run drew, on the release run's four further draws and on eight more (seeds 5 to 12, same GDS): 309 of the 442 windows passed, 133 never checked | `signoff run`, drc |
+| DRC (kit deck) | no violation | 0 violations on the 89 of 442 windows that the sign-off run drew and on eight further draws (seeds 1 to 8): 291 of the 442 windows passed, 151 never checked | `signoff run`, drc |
 | Line and branch coverage | 90% | 98.7% and 98.1% | `signoff run`, coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors argued in the specification | `signoff run`, mutants |
 | Bench on gate-level netlists | every run | 24 of 24 pass on the synthesized and final netlists | `signoff run`, gatesim |
 | Scan shift through all nine chains | every chain | pass on the final netlist: all nine chains shift their pattern (1,515 or 1,516 stages on `clk`, 93 on `reg_clk`) | `scripts/scan_shift.py` |
-| Timing models against the block's own port slacks | no arc optimistic | inputs and the outputs' served side at most +0.00 ps; not met on the outputs' other side: SS models up to +72.6 ps (`scan_out[6]`) on hold, FF models up to +19.7 ps (`sw_ack`) on setup | `scripts/views.py` |
-| Power, workload window, TT | (none) | 90.25 mW in sign-off (with the 26.0 mW that the SRAMs are assumed); the table of `views/` gives 64.19 mW of the design, by corner, domain and unit; estimates, since the SRAMs are the kit's models | `signoff run`, power; `make power-report` |
+| Timing models against the block's own port slacks | no arc optimistic | inputs and the outputs' served side at most +0.00 ps; not met on the outputs' other side: SS models up to +74.5 ps (`scan_out[6]`) on hold, FF models up to +21.3 ps (`sw_ack`) on setup | `scripts/views.py` |
+| Power, workload window, TT | (none) | 90.24 mW in sign-off (with the 26.0 mW that the SRAMs are assumed); the table of `views/` gives 64.19 mW of the design, by corner, domain and unit; estimates, since the SRAMs are the kit's models | `signoff run`, power; `make power-report` |
 
 ## Using the repository
 
@@ -116,6 +123,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with
 with the packages of `requirements.txt` (CI installs them pinned), and the
 sign-off command `signoff`, which is the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off. The ASAP7 kit comes with the flow.
+The flow stages run under `unshare` and `setarch` (util-linux), in a
+mount namespace, and so need root or user namespaces.
 
 | Command | What it does |
 |---|---|
@@ -124,7 +133,7 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make cts`, `make route`, `make finish` | clock tree, routing, GDS |
 | `make ci-place` | placement and its checks: constraints, macros, supplies, floorplan |
 | `make eco` | the routed ECO stage: threshold-voltage swaps for setup, slew and hold (on the data path, then the capture side), and the GDS |
-| `make signoff RUN='run N'` | the layout to GDS and the ECO, the hand-off views, the whole `signoff run`, the project's own checks and the power figures of run N |
+| `make signoff RUN='run N'` | the layout to GDS and the ECO, the hand-off views, the whole `signoff run`, the project's own checks and the power figures, which name run N (without `RUN`, the commit) |
 | `make release RUN='run N'` | the same with `signoff run --release`, which compares the figures with `runs/signoff.csv` and allows nothing open, then `make drc-seeds` |
 | `make release signoff RUN='run N'` | from an empty `build/`: the release first, against the committed views and record (report in `build/signoff/release`), then the recording run (`build/signoff/fluting_dfe`) |
 | `make drc-seeds` | the `drc` check on four further draws of the die's windows, then `make drc-windows`: which windows passed and which were never checked |
@@ -135,9 +144,11 @@ sign-off command `signoff`, which is the project's sign-off: only its
 
 Each stage runs again only when the content of its inputs changes. Results
 go under `build/`. The stages run with address randomization off
-(`setarch`), since OpenROAD's repairs order their work by memory address:
-a run then repeats its layout byte for byte in a folder whose path has the
-same length, at the fixed thread counts of the Makefile.
+(`setarch`), at fixed paths and with a fixed environment
+(`flow/fixed_paths.sh`), since OpenROAD's repairs order their work by
+memory address. Through the clock tree stage a run then repeats its
+databases byte for byte from a checkout at any path, at the fixed thread
+counts of the Makefile; from global routing on, see the open items.
 
 ## Documents
 
