@@ -55,8 +55,8 @@ of 16 characters
 The database (``4d76934d6b9f``) is the same in all five. So with the
 paths fixed, the order still follows the environment's size: one
 variable added changes it. Run 14's test, in which a 300-character
-variable changed nothing, was a case where the sizes happened to fall
-alike.
+variable changed nothing, did not show the opposite; why that variable
+left the order alone was not traced.
 
 The mend
 --------
@@ -77,9 +77,9 @@ database in three checkouts: 10 characters with the shell's environment,
 38 characters with a build link to a folder of 28 and a variable added,
 and 10 characters with an environment of ``PATH`` in another order and
 one variable. The order that the step writes differs from the whole
-floorplan stage's (``523a78266006``), since ORFS is started there with
-another target; the stage's command is fixed, so that does not vary from
-run to run.
+floorplan stage's (``523a78266006``), where ORFS is started with another
+target; why the target moves the order was not traced. The stage's
+command is fixed, so that does not vary from run to run.
 
 Runs 22 and 23
 --------------
