@@ -20,22 +20,20 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # OpenROAD's repairs order part of their work by memory address, so a
 # stage repeats its database only where the addresses repeat: with address
-# randomization off, and with paths and an environment of the same sizes,
-# which the addresses still follow. So every flow stage runs under setarch
-# --addr-no-randomize, in a mount namespace of its own where the design's
-# inputs lie at FIXED_ROOT and build/ at FIXED_BUILD, with a fixed
-# environment (flow/fixed_paths.sh). Two checkouts at other paths, built
-# from other shells, then gave byte-equal databases through the clock tree
-# stage. Their global route databases still differ in one small table,
-# whose cause is not known, and their final layouts have not been compared
-# (runs/09_repeatable_runs.rst, runs/13_fixed_paths.rst).
+# randomization off, with paths and an environment of the same sizes, and
+# with OpenMP's pool at the same number of threads, which OpenMP otherwise
+# takes from the processors that the stage may run on. So every flow stage
+# runs under setarch --addr-no-randomize, in a mount namespace of its own
+# where the design's inputs lie at FIXED_ROOT and build/ at FIXED_BUILD,
+# with a fixed environment whose OMP_NUM_THREADS is the stage's thread count
+# (flow/fixed_paths.sh, runs/14_thread_pool.rst).
 FIXED_ADDRESSES := setarch $(shell uname -m) --addr-no-randomize
 FIXED_ROOT := /tmp/flute
 FIXED_BUILD := /tmp/flute_build_mounted
 FIXED_PATHS := sh flow/fixed_paths.sh $(FIXED_ROOT) $(FIXED_BUILD)
 FIXED_WORK := $(FIXED_ROOT)/build/flow
 
-orfs_on = $(FIXED_PATHS) $(FIXED_ADDRESSES) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs_on = $(FIXED_PATHS) $(1) $(FIXED_ADDRESSES) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FIXED_ROOT)/flow/config.mk WORK_HOME=$(FIXED_WORK) NUM_CORES=$(1) \
 	DONT_USE_CELLS='$(DONT_USE)'
 ORFS = $(call orfs_on,$(THREADS))

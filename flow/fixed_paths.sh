@@ -1,31 +1,40 @@
 #!/bin/sh
 # Fluting-DFE: run a flow command with the checkout and its build folder at
-# fixed paths.
+# fixed paths, in a fixed environment.
 #
-# OpenROAD's repairs order part of their work by memory address, and with
-# address randomization off the addresses still follow the sizes of the
-# strings that a stage holds: the paths that it reads and writes, and its
-# environment (runs/13_fixed_paths.rst). So each stage runs in a mount
-# namespace of its own, where the design's inputs lie at FIXED_ROOT and the
-# build folder at FIXED_BUILD, whatever the checkout's path, and with a
-# fixed environment. FIXED_ROOT holds rtl/, flow/ and constraints/ of the
-# checkout, mounted read-only, home/, an empty home folder, and build, a
-# link to FIXED_BUILD, where the checkout's build folder is mounted. The
-# environment holds HOME, LANG and PATH only, and PATH names the system's
+# OpenROAD's repairs order part of their work by memory address. With
+# address randomization off, the addresses still follow the sizes of the
+# strings that a stage holds (the paths that it reads and writes, and its
+# environment) and the number of threads in OpenMP's pool, which OpenMP
+# takes from the processors that the process may run on unless
+# OMP_NUM_THREADS sets it (runs/13_fixed_paths.rst, runs/14_thread_pool.rst).
+# So each stage runs in a mount namespace of its own, where the design's
+# inputs lie at FIXED_ROOT and the build folder at FIXED_BUILD, whatever the
+# checkout's path, with an environment of HOME, LANG, OMP_NUM_THREADS and
+# PATH only. FIXED_ROOT holds rtl/, flow/ and constraints/ of the checkout,
+# mounted read-only, home/, an empty home folder, and build, a link to
+# FIXED_BUILD, where the checkout's build folder is mounted. OMP_NUM_THREADS
+# is the stage's thread count, the THREADS argument. PATH names the system's
 # folders, where this machine has OpenROAD, Yosys and KLayout; the flow
 # takes OpenROAD and Yosys from the flow's own install folder.
 #
-# Usage: fixed_paths.sh FIXED_ROOT FIXED_BUILD COMMAND [ARGUMENT ...]
+# Usage: fixed_paths.sh FIXED_ROOT FIXED_BUILD THREADS COMMAND [ARGUMENT ...]
 # from the checkout's top folder.
 set -eu
 
-if [ "$#" -lt 3 ]; then
-    echo "fixed_paths.sh: give FIXED_ROOT, FIXED_BUILD and a command" >&2
+if [ "$#" -lt 4 ]; then
+    echo "fixed_paths.sh: give FIXED_ROOT, FIXED_BUILD, THREADS and a command" >&2
     exit 2
 fi
 root=$1
 work=$2
-shift 2
+threads=$3
+shift 3
+case "$threads" in
+    ''|*[!0-9]*|0)
+        echo "fixed_paths.sh: THREADS is '$threads', not a positive whole number" >&2
+        exit 2 ;;
+esac
 
 checkout=$(pwd -P)
 for entry in rtl flow constraints build; do
@@ -53,7 +62,7 @@ fi
 
 # shellcheck disable=SC2086
 exec unshare $users --mount --propagation private sh -euc '
-    root=$1; work=$2; checkout=$3; build=$4; shift 4
+    root=$1; work=$2; checkout=$3; build=$4; threads=$5; shift 5
     mount -t tmpfs -o size=64m fixed_root "$root"
     mkdir "$root/home"
     for entry in rtl flow constraints; do
@@ -64,5 +73,5 @@ exec unshare $users --mount --propagation private sh -euc '
     mount --bind "$build" "$work"
     ln -s "$work" "$root/build"
     cd "$root"
-    exec env -i HOME="$root/home" LANG=C.UTF-8 PATH=/usr/local/bin:/usr/bin:/bin "$@"
-' fixed_paths "$root" "$work" "$checkout" "$build" "$@"
+    exec env -i HOME="$root/home" LANG=C.UTF-8 OMP_NUM_THREADS="$threads" PATH=/usr/local/bin:/usr/bin:/bin "$@"
+' fixed_paths "$root" "$work" "$checkout" "$build" "$threads" "$@"
