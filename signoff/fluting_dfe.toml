@@ -17,7 +17,7 @@ gds = "build/flow/results/asap7/fluting_dfe/eco/6_final.gds"
 start = "build/flow/results/asap7/fluting_dfe/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-except = ["clkbuf_leaf_221_clk_regs", "sram_clkbuf_6"]
+except = ["clkbuf_leaf_221_clk_regs", "sram_clkbuf_6", "sram_clkbuf_0"]
 reason = "the ECO's capture-side swaps take these leaf buffers to their SLVT twins, in place and on the same nets, to bring the capture edge of a short hold path earlier"
 
 # Hand-off views: each committed text view against the one that make views
