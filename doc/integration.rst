@@ -11,7 +11,7 @@ in the Fluting-DFE interface document. This guide gives what you need to
 place, feed, clock and time the block.
 
 The views under ``views/``, the pin table and the power figures are from
-run 22's final layout after its ECO (``runs/13_fixed_paths.rst``). Its
+run 24's final layout after its ECO (``runs/14_thread_pool.rst``). Its
 outline, pins and M7 bands are unchanged, because the pin plan fixes them.
 Each figure below names its run.
 
@@ -70,7 +70,7 @@ Feed them from M8 straps that cross the block over the M7 straps, with
 V7 vias onto every strap of the strap's own net. The block's static drop
 was computed with each M7 strap fed at y = 30, 80 and 130 um, 63 points a
 rail: put a VDD and a VSS M8 strap next to each of those heights. At
-that feed the drop of run 22 was 2.11% on VDD (14.7 mV) and 2.08% on VSS
+that feed the drop of run 24 was 2.11% on VDD (14.7 mV) and 2.08% on VSS
 (14.5 mV), against the specification's 3%, at the workload's power of
 90.2 mW at TT (the SRAM macros counted with the power that the drop
 analysis assumes, see Power). Your own grid's drop down to those points
@@ -96,13 +96,13 @@ the arrival of the clock at the block's registers after its pin:
 =========== ====== ========= ========= ========= ============
 Clock       Corner Earliest  Latest    Mean      Spread
 =========== ====== ========= ========= ========= ============
-``clk``     SS     377.1 ps  449.3 ps  405.4 ps  72.1 ps
-``clk``     FF     228.9 ps  298.7 ps  259.7 ps  69.8 ps
-``reg_clk`` SS     126.5 ps  139.8 ps  133.5 ps  13.3 ps
-``reg_clk`` FF     80.2 ps   83.4 ps   81.8 ps   3.1 ps
+``clk``     SS     378.1 ps  449.2 ps  405.4 ps  71.1 ps
+``clk``     FF     229.0 ps  299.2 ps  259.6 ps  70.2 ps
+``reg_clk`` SS     126.5 ps  139.7 ps  133.4 ps  13.1 ps
+``reg_clk`` FF     80.1 ps   83.2 ps   81.8 ps   3.1 ps
 =========== ====== ========= ========= ========= ============
 
-These are the 12,124 ``clk`` and 95 ``reg_clk`` registers of run 22,
+These are the 12,124 ``clk`` and 95 ``reg_clk`` registers of run 24,
 timed from the pins with no driver, each register at the midpoint of its
 early and late arrival. The timing models carry the tree as their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The project's
@@ -189,7 +189,7 @@ Chain Clock   Length
 8     reg_clk 93
 ===== ======= =======
 
-The lengths are run 22's. Shift at 100 MHz on both clocks (the
+The lengths are run 24's. Shift at 100 MHz on both clocks (the
 ``shift`` mode, 10 ns) with ``scan_en`` high, which also opens every clock
 gate. Hold ``scan_en`` at 0 in functional operation: the functional mode
 is timed with it at 0.
@@ -223,8 +223,8 @@ The SRAM macros are the kit's models, whose Liberty gives each one a
 fixed clock-pin energy and 0.129 mW of leakage at every corner, so their
 figure does not change with access or corner. The drop analysis adds the
 power that the limits file assumes for each macro (the Assumed column,
-26.0 mW in all) to that figure, which is how sign-off reads 90.24 mW at
-TT in run 22: 64.24 mW of the design and 26.0 mW assumed. The table's
+26.0 mW in all) to that figure, which is how sign-off reads 90.25 mW at
+TT in run 24: 64.25 mW of the design and 26.0 mW assumed. The table's
 64.19 mW at TT is 0.1% lower, because 1,408 of the 331,784 pins (0.42%)
 take no activity when the flow's database, which keeps its modules, is
 read in place of sign-off's flat one.
@@ -287,9 +287,9 @@ are equal, because the kit has one set of extraction rules.
 Known limits and open items
 ---------------------------
 
-- One clock-to-output table serves both checks, so in run 22 the SS
-  models give up to 74.5 ps too much hold slack at the outputs
-  (``scan_out[6]``) and the FF models up to 21.3 ps too much setup slack
+- One clock-to-output table serves both checks, so in run 24 the SS
+  models give up to 73.2 ps too much hold slack at the outputs
+  (``scan_out[6]``) and the FF models up to 19.4 ps too much setup slack
   (``sw_ack``). Time setup with the SS models and hold with the FF
   models.
 - ``scan_en`` is static in both modes, so its own timing to the scan flops
@@ -299,18 +299,17 @@ Known limits and open items
 - The idle figures are bounds from the timer, not a simulation with
   ``adc_valid`` low.
 - The SRAMs' power is that of the kit's models (see Power).
-- Hold at FF is +2.4 ps in run 22's sign-off, in both modes, on the
+- Hold at FF is +4.0 ps in run 24's sign-off, in both modes, on the
   scan input of the first flop of chain 4
   (``u_datapath.u_stage1.g_tree[2].g_level[0].g_adder[0].second[29]``),
   from ``scan_in[4]``: keep that port's hold at the top level to its
   0 ps minimum or above, with your own margin on top.
 - The GDS passed the kit's DRC deck on the 89 of the die's 442 windows
-  that run 22's sign-off run checked and on eight further draws: 291 of
-  the 442 windows passed, and 151 were never checked on this layout.
-- The flow stages run with address randomization off, at fixed paths
-  and with a fixed environment, since OpenROAD's repairs order their work
-  by memory address. Two checkouts at other paths gave byte-equal
-  databases through the clock tree stage. Their global route databases
-  still differ in one small table, and their final layouts were not
-  compared (runs 22 and 23, ``runs/13_fixed_paths.rst``). A rebuild
-  elsewhere may give timing views that differ from the committed ones.
+  that run 24's sign-off run checked; the other 353 were not checked on
+  this layout.
+- The flow stages run with address randomization off, at fixed paths,
+  in a fixed environment and with OpenMP's pool at each stage's thread
+  count, since OpenROAD's repairs order their work by memory address.
+  A second checkout at another path, on 8 processors, built the same
+  final layout and the same views (runs 24 and 25,
+  ``runs/14_thread_pool.rst``); a second machine was not at hand.

@@ -27,7 +27,11 @@ delay cells in the ECO and was stopped in the ECO's detailed route. Run
 whole sign-off run's. Run 22 is the first layout built at fixed paths
 with a fixed environment; its final row is its whole sign-off run's. Run 23, a
 second checkout of run 22's commit, was stopped in its detailed routing;
-its row is the router's first pass.
+its row is the router's first pass. Run 24 is the first layout built with
+OpenMP's pool fixed at each stage's thread count; its final row is its
+whole sign-off run's. Run 25 is a clean checkout of run 24's commit, on 8
+processors with the tools shown an 8-processor machine; its final row is
+its whole sign-off run's, whose figures equal run 24's.
 
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================
 Run What changed                   Stage          WNS ps       TNS ps Hold ps Overflow DRC markers     Cell area um2 Record
@@ -60,4 +64,6 @@ Run What changed                   Stage          WNS ps       TNS ps Hold ps Ov
 21  ECO capture-side swaps         ECO (final)    +11.4        0      +2.6    0        0               14,073 final  12_capture_side_eco.rst
 22  fixed paths and environment    ECO (final)    +12.1        0      +2.4    0        0               14,073 final  13_fixed_paths.rst
 23  run 22 from another checkout   detailed route \-           \-     \-      0        31,731 (pass 0) \-            13_fixed_paths.rst
+24  OpenMP pool at thread count    ECO (final)    +10.2        0      +4.0    0        0               14,073 final  14_thread_pool.rst
+25  run 24 on 8 processors         ECO (final)    +10.2        0      +4.0    0        0, as run 24    14,073 final  14_thread_pool.rst
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================

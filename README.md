@@ -9,33 +9,37 @@ ASAP7 hard macro, `fluting_dfe`, clocked at 1.0 GHz, with eight SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run 22 (the script of `make picture`, on the ECO's final database). The two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, and every pin at its place in the pin plan.*
+*Routed layout of run 24 (the script of `make picture`, on the ECO's final database). The two bank columns at the west, the context memory on the south edge, the parameter memory on the north edge, and every pin at its place in the pin plan.*
 
-## Status: run 22 signed off
+## Status: run 24 signed off
 
-Run 22 (`runs/13_fixed_paths.rst`) is the layout and views of the flow
-at 69fd4d5, built from an empty `build/` with `make eco CPUS=0-11`. Its
-whole sign-off run, `make signoff RUN='run 22'` at e4b2d08 (the views
-committed), ended `SIGNOFF PASS` with 30 checks passed, `func` and
-`shift` both timed at SS, TT and FF, and the project's own checks and
-power figures passed.
-The four further DRC draws of `make drc-seeds` and four more passed;
-the release run was not run on this layout.
+Run 24 (`runs/14_thread_pool.rst`) is the layout and views of the flow
+at 019ef21, built from an empty `build/` with `make eco` at the
+Makefile's defaults. Its whole sign-off run, `make signoff RUN='run 24'`
+at 0897c49 (the views committed), ended `SIGNOFF PASS` with 30 checks
+passed, `func` and `shift` both timed at SS, TT and FF, and the project's
+own checks and power figures passed.
+Run 25, a clean checkout of 019ef21 at another path on 8 processors, with
+the tools shown an 8-processor machine, built the same layout: its
+routed and final databases, netlist and DEF are byte-equal to run 24's
+(its GDS and SPEF differ only in their dates). Its `make signoff`
+ended `SIGNOFF PASS` with `rebuilt` among the 30 passed checks: the
+eight views that it built are byte-equal to the committed ones, and its
+sign-off figures equal run 24's but for the RTL simulation's time.
+The release run and the further DRC draws were not run on this layout.
 
 What changed against release 1.4 (run 21):
-- Every flow stage runs at fixed paths with a fixed environment
+- Every flow stage runs at fixed paths, in a fixed environment, with
+  OpenMP's thread pool fixed at the stage's thread count
   (`flow/fixed_paths.sh`), since OpenROAD's repairs order their work by
-  memory address, and the addresses follow the sizes of a stage's paths
-  and environment. Two checkouts at other paths, built from other
-  shells (runs 22 and 23), gave byte-equal databases through the clock
-  tree stage. With the paths fixed and the shell's environment kept, a
-  change of environment had given another clock tree.
-- From global routing on, the same two checkouts' databases still differ
-  in one small table (listed as open below).
-- So run 22 is a new layout of the same inputs. Its ECO made 18
-  data-path and 3 capture-side swaps, two of them clock leaf buffers,
-  which the sign-off configuration's frozen check lists with their
-  reason.
+  memory address. The addresses followed the sizes of a stage's paths
+  and environment, and the size of OpenMP's pool, which OpenMP took from
+  the processors that the stage could run on: the clock tree stage of
+  one placement wrote another database on 8 processors than on 12 (the
+  same cells at the same places, created in another order).
+- So run 24 is a new layout of the same inputs. Its ECO made 2 setup, 20
+  hold and 4 capture-side swaps, three of them clock leaf buffers, which
+  the sign-off configuration's frozen check lists with their reason.
 - `make signoff` without `RUN` names the commit in the power figures;
   before, it stopped after the whole flow had run.
 
@@ -47,26 +51,25 @@ the derates in their port arcs.
 
 What is open or limited (the run record lists each):
 - The timing models' outputs are optimistic on the side that their
-  corner does not serve: the SS models on hold by up to 74.5 ps
-  (`scan_out[6]`), the FF models on setup by up to 21.3 ps (`sw_ack`)
+  corner does not serve: the SS models on hold by up to 73.2 ps
+  (`scan_out[6]`), the FF models on setup by up to 19.4 ps (`sw_ack`)
   (`signoff/pending`). One clock-to-output table serves both checks, so
   time setup with the SS models and hold with the FF models.
-- Hold at FF is +2.4 ps, under the ECO's own 5 ps aim, on `scan_in[4]`
+- Hold at FF is +4.0 ps, under the ECO's own 5 ps aim, on `scan_in[4]`
   into chain 4's first flop, whose register and leaf buffer have no
   further twin.
-- DRC: the kit's deck passed on 291 of the die's 442 windows, in the
-  sign-off run's draw, the four further draws of `make drc-seeds` and
-  four more (seeds 5 to 8, in the run record); 151 windows were never
-  checked on this layout.
-- Repeatability from another checkout is shown only through the clock
-  tree stage. The global route databases of runs 22 and 23, and of a
-  third checkout, differ in one small table. The cause is not known.
-  Their route guides and logs are equal, and so is the detailed router's
-  log as far as it was compared. Run 23's final layout was not compared
-  with run 22's before this record. So a `make signoff` from a checkout
-  elsewhere may still fail `rebuilt`.
-- The release run (`make release`) was not run on run 22: its whole
-  sign-off run and the DRC draws were.
+- DRC: the kit's deck ran on the sign-off run's draw of 89 of the
+  die's 442 windows; the further draws of `make drc-seeds` were not run
+  on this layout.
+- The global route stage writes one of two databases from run to run
+  (two lists of pin ids where one id stands twice in one of them), of a
+  cause that was not found (`runs/14_thread_pool.rst`).
+- No second machine was at hand, so `make signoff` has not been run from
+  a clean checkout on one: run 25 showed the tools 8 processors on this
+  machine, and another processor model, kernel or library was not tried.
+  The route stage needs 35.4 GB (34.3 GB on 8 processors), so a machine
+  with less memory can't build the layout.
+- The release run (`make release`) was not run on run 24.
 - The flow stages need root or user namespaces (`unshare`).
 - The bench's host never raises a request at the first `reg_clk` edge
   after `reg_ack` falls, so the access that takes one edge more for that
@@ -81,21 +84,21 @@ commit ac4419f (the register bridge).
 
 ## Targets and results
 
-All figures are run 22's final layout (the ECO's), from run 22's sign-off
-run unless named otherwise (`runs/13_fixed_paths.rst`). Setup at SS,
+All figures are run 24's final layout (the ECO's), from run 24's sign-off
+run unless named otherwise (`runs/14_thread_pool.rst`). Setup at SS,
 hold at FF and the power rest on the kit's typical-only SRAM models
 (`fakeram_256x64`, `fakeram7_64x256` and `fakeram7_128x64`, one operating
 condition, tt_1.0_25.0, read at every corner), so they are estimates
 wherever a path or a figure includes the macros.
 
-| Target (specification) | Bound | Measured (run 22) | Where from |
+| Target (specification) | Bound | Measured (run 24) | Where from |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | +12.1 ps in `func` after the ECO (+12.1 ps routed), +824.2 ps in `shift`; an estimate at the SRAM paths | `signoff run`, slack |
-| Hold at FF, 10 ps uncertainty | 0 ps | +2.4 ps in `func` and in `shift`, with every register clocked in both (-8.9 ps routed in the ECO's timer, before 18 data-path and 3 capture-side swaps); +12.0 ps at TT, +15.2 ps at SS; an estimate at the SRAM paths | `signoff run`, slack |
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | +10.2 ps in `func` after the ECO (+3.0 ps routed in the ECO's timer, before 2 setup swaps), +824.4 ps in `shift`; an estimate at the SRAM paths | `signoff run`, slack |
+| Hold at FF, 10 ps uncertainty | 0 ps | +4.0 ps in `func` and in `shift`, with every register clocked in both (-7.6 ps routed in the ECO's timer, before 20 data-path and 4 capture-side swaps); +13.3 ps at TT, +13.3 ps at SS; an estimate at the SRAM paths | `signoff run`, slack |
 | Slew and capacitance | Liberty | no pin over after the ECO | `signoff run`, electrical |
 | Register clock-pin slew at TT | 60 ps | 47.2 ps at `u_control.request_link[0]`; 0 of 12,219 pins over | `signoff run`, clocks |
-| Clock tree budget (clk, extracted, SS / FF) | insertion 550 / 360 ps, skew 100 / 100 ps | SS: 484.8 ps max (441.8 mean), skew 72.2 ps; FF: 312.9 ps max (272.3 mean), skew 71.7 ps; the same in `shift`, where 12,227 of 12,227 register clock pins have a clock | `scripts/clock_report.tcl` |
-| Port register skew at SS | 50 ps | 30.9 ps | `signoff run`, clocks |
+| Clock tree budget (clk, extracted, SS / FF) | insertion 550 / 360 ps, skew 100 / 100 ps | SS: 485.0 ps max (441.9 mean), skew 71.2 ps; FF: 312.4 ps max (272.3 mean), skew 71.1 ps; the same in `shift`, where 12,227 of 12,227 register clock pins have a clock | `scripts/clock_report.tcl` |
+| Port register skew at SS | 50 ps | 30.8 ps | `signoff run`, clocks |
 | Die area (goal) | 41,291 um2 | 41,290.6 um2 (254.88 x 162.00 um, fixed) | `signoff run`, goals |
 | Pin plan | every pin at its planned track | 228 of 228 on the final layout, M7 bands clear of every routed wire | `scripts/check_floorplan.py` |
 | Listen-mode context change | 64 cycles | 38 on the RTL, 38 on the final netlist | bench `test=workload`, `FIGURE context_change_cycles`; gatesim |
@@ -103,17 +106,17 @@ wherever a path or a figure includes the macros.
 | Three listen links a bank | 960 cycles | 882 on the RTL, 882 on the final netlist | bench, `FIGURE listen_bank_cycles`; gatesim |
 | Dropped samples at 2.0 GS/s | 0 | 0 on the RTL, 0 on the final netlist | bench, `FIGURE dropped_samples`; gatesim |
 | Synthesized cells | 102,000 (1.5 x 68,000) | 90,337 | `signoff run`, size |
-| SLVT share of cells | 25% | 0.26% (243 of 94,115 standard cells) | `scripts/cell_share.py` |
+| SLVT share of cells | 25% | 0.26% (246 of 94,115 standard cells) | `scripts/cell_share.py` |
 | Starting utilization | 46% | 46.1% (cells and macros over the fixed core) | `flow/floorplan.py` |
-| Detailed routing | no marker | 0 markers after 7 passes (31,731 in the first); the route stage took 3,801 s and 35.5 GB at 12 threads | flow, `signoff run`, routing |
+| Detailed routing | no marker | 0 markers after 7 passes (31,921 in the first); the route stage took 3,757 s and 35.4 GB at 12 threads | flow, `signoff run`, routing |
 | Static IR drop | 3% a rail | 2.11% (14.7 mV) on VDD and 2.08% (14.5 mV) on VSS, fed at 63 points on the M7 straps of each rail; an estimate, with the SRAMs at their assumed power | `signoff run`, ir |
-| DRC (kit deck) | no violation | 0 violations on the 89 of 442 windows that the sign-off run drew and on eight further draws (seeds 1 to 8): 291 of the 442 windows passed, 151 never checked | `signoff run`, drc |
+| DRC (kit deck) | no violation | 0 violations on the 89 of 442 windows that the sign-off run drew; the further draws were not run on this layout | `signoff run`, drc |
 | Line and branch coverage | 90% | 98.7% and 98.1% | `signoff run`, coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors argued in the specification | `signoff run`, mutants |
 | Bench on gate-level netlists | every run | 24 of 24 pass on the synthesized and final netlists | `signoff run`, gatesim |
 | Scan shift through all nine chains | every chain | pass on the final netlist: all nine chains shift their pattern (1,515 or 1,516 stages on `clk`, 93 on `reg_clk`) | `scripts/scan_shift.py` |
-| Timing models against the block's own port slacks | no arc optimistic | inputs and the outputs' served side at most +0.00 ps; not met on the outputs' other side: SS models up to +74.5 ps (`scan_out[6]`) on hold, FF models up to +21.3 ps (`sw_ack`) on setup | `scripts/views.py` |
-| Power, workload window, TT | (none) | 90.24 mW in sign-off (with the 26.0 mW that the SRAMs are assumed); the table of `views/` gives 64.19 mW of the design, by corner, domain and unit; estimates, since the SRAMs are the kit's models | `signoff run`, power; `make power-report` |
+| Timing models against the block's own port slacks | no arc optimistic | inputs and the outputs' served side at most +0.00 ps; not met on the outputs' other side: SS models up to +73.2 ps (`scan_out[6]`) on hold, FF models up to +19.4 ps (`sw_ack`) on setup | `scripts/views.py` |
+| Power, workload window, TT | (none) | 90.25 mW in sign-off (with the 26.0 mW that the SRAMs are assumed); the table of `views/` gives 64.19 mW of the design, by corner, domain and unit; estimates, since the SRAMs are the kit's models | `signoff run`, power; `make power-report` |
 
 ## Using the repository
 
@@ -144,11 +147,15 @@ mount namespace, and so need root or user namespaces.
 
 Each stage runs again only when the content of its inputs changes. Results
 go under `build/`. The stages run with address randomization off
-(`setarch`), at fixed paths and with a fixed environment
-(`flow/fixed_paths.sh`), since OpenROAD's repairs order their work by
-memory address. Through the clock tree stage a run then repeats its
-databases byte for byte from a checkout at any path, at the fixed thread
-counts of the Makefile; from global routing on, see the open items.
+(`setarch`), at fixed paths, in a fixed environment and with OpenMP's
+thread pool at the stage's thread count (`flow/fixed_paths.sh`), since
+OpenROAD's repairs order their work by memory address. At the Makefile's
+thread counts, runs 24 and 25 (two checkouts at other paths, the second
+on 8 processors) gave byte-equal databases at every stage but global
+routing, and the same views; the global route database varies from run
+to run (see the open items). A machine with fewer processors than a
+stage's thread count runs the stage's threads on the processors that it
+has.
 
 ## Documents
 
