@@ -305,8 +305,8 @@ Known limits and open items
   from ``scan_in[4]``: keep that port's hold at the top level to its
   0 ps minimum or above, with your own margin on top.
 - The GDS passed the kit's DRC deck on the 89 of the die's 442 windows
-  that run 24's sign-off run checked; the other 353 were not checked on
-  this layout.
+  that run 24's sign-off run checked and on four further draws: 237 of
+  the 442 windows passed, and 205 were never checked on this layout.
 - The flow stages run with address randomization off, at fixed paths,
   in a fixed environment and with OpenMP's pool at each stage's thread
   count, since OpenROAD's repairs order their work by memory address.

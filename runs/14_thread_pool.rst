@@ -223,8 +223,15 @@ wire                                     600,090 um       600,151 um
 cells resized by the ECO                 21               26
 ======================================== ================ ================
 
-The further DRC draws (``make drc-seeds``) and the release run were not
-run on run 24.
+The four further DRC draws of ``make drc-seeds`` (seeds 1 to 4) ran side
+by side, each as ``signoff run signoff/fluting_dfe.toml --only drc --seed
+N --out build/signoff/drc_seed_N``, the make target's own command, and
+all passed; then ``make drc-windows``::
+
+    drc_windows: distinct windows passed: 237 of 442; never checked: 205
+    drc_windows PASS: 237 of 442 windows passed in 5 draws, 205 never checked (9 s)
+
+The release run was not run on run 24.
 
 Run 25's sign-off run
 ---------------------
@@ -261,6 +268,6 @@ Open
   machine on this one (affinity mask and ``get_nprocs``). Other processor
   models, kernels or libraries were not tried. The route stage needs
   35.4 GB (34.3 GB in run 25), more than a machine of 23 GB has.
-- The release run and the further DRC draws were not run on run 24: 353
-  of the 442 windows were not checked on this layout.
+- The release run was not run on run 24, and 205 of the 442 windows
+  were never checked on this layout.
 - A user who is not root needs user namespaces for the flow stages.

@@ -26,7 +26,8 @@ routed and final databases, netlist and DEF are byte-equal to run 24's
 ended `SIGNOFF PASS` with `rebuilt` among the 30 passed checks: the
 eight views that it built are byte-equal to the committed ones, and its
 sign-off figures equal run 24's but for the RTL simulation's time.
-The release run and the further DRC draws were not run on this layout.
+The four further DRC draws of `make drc-seeds` passed (seeds 1 to 4, run
+side by side with its command); the release run was not run on this layout.
 
 What changed against release 1.4 (run 21):
 - Every flow stage runs at fixed paths, in a fixed environment, with
@@ -58,9 +59,9 @@ What is open or limited (the run record lists each):
 - Hold at FF is +4.0 ps, under the ECO's own 5 ps aim, on `scan_in[4]`
   into chain 4's first flop, whose register and leaf buffer have no
   further twin.
-- DRC: the kit's deck ran on the sign-off run's draw of 89 of the
-  die's 442 windows; the further draws of `make drc-seeds` were not run
-  on this layout.
+- DRC: the kit's deck passed on 237 of the die's 442 windows, in the
+  sign-off run's draw and the four further draws of `make drc-seeds`;
+  205 windows were never checked on this layout.
 - The global route stage writes one of two databases from run to run
   (two lists of pin ids where one id stands twice in one of them), of a
   cause that was not found (`runs/14_thread_pool.rst`).
@@ -110,7 +111,7 @@ wherever a path or a figure includes the macros.
 | Starting utilization | 46% | 46.1% (cells and macros over the fixed core) | `flow/floorplan.py` |
 | Detailed routing | no marker | 0 markers after 7 passes (31,921 in the first); the route stage took 3,757 s and 35.4 GB at 12 threads | flow, `signoff run`, routing |
 | Static IR drop | 3% a rail | 2.11% (14.7 mV) on VDD and 2.08% (14.5 mV) on VSS, fed at 63 points on the M7 straps of each rail; an estimate, with the SRAMs at their assumed power | `signoff run`, ir |
-| DRC (kit deck) | no violation | 0 violations on the 89 of 442 windows that the sign-off run drew; the further draws were not run on this layout | `signoff run`, drc |
+| DRC (kit deck) | no violation | 0 violations on the 89 of 442 windows that the sign-off run drew and on four further draws (seeds 1 to 4): 237 of the 442 windows passed, 205 never checked | `signoff run`, drc |
 | Line and branch coverage | 90% | 98.7% and 98.1% | `signoff run`, coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors argued in the specification | `signoff run`, mutants |
 | Bench on gate-level netlists | every run | 24 of 24 pass on the synthesized and final netlists | `signoff run`, gatesim |
