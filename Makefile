@@ -19,9 +19,9 @@ STAGE := taskset -c $(CPUS) python3 flow/stage.py
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # OpenROAD's repairs order part of their work by memory address, so a
-# stage repeats its database only where the addresses repeat: with address
-# randomization off, with paths and an environment of the same sizes, and
-# with OpenMP's pool at the same number of threads, which OpenMP otherwise
+# stage repeats its database only with address randomization off and with
+# paths and an environment of the same sizes, which the addresses follow.
+# It also follows the size of OpenMP's thread pool, which OpenMP otherwise
 # takes from the processors that the stage may run on. So every flow stage
 # runs under setarch --addr-no-randomize, in a mount namespace of its own
 # where the design's inputs lie at FIXED_ROOT and build/ at FIXED_BUILD,

@@ -32,12 +32,7 @@ side by side with its command); the release run was not run on this layout.
 What changed against release 1.4 (run 21):
 - Every flow stage runs at fixed paths, in a fixed environment, with
   OpenMP's thread pool fixed at the stage's thread count
-  (`flow/fixed_paths.sh`), since OpenROAD's repairs order their work by
-  memory address. The addresses followed the sizes of a stage's paths
-  and environment, and the size of OpenMP's pool, which OpenMP took from
-  the processors that the stage could run on: the clock tree stage of
-  one placement wrote another database on 8 processors than on 12 (the
-  same cells at the same places, created in another order).
+  (`flow/fixed_paths.sh`, and Using the repository below).
 - So run 24 is a new layout of the same inputs. Its ECO made 2 setup, 20
   hold and 4 capture-side swaps, three of them clock leaf buffers, which
   the sign-off configuration's frozen check lists with their reason.
