@@ -145,13 +145,10 @@ Each stage runs again only when the content of its inputs changes. Results
 go under `build/`. The stages run with address randomization off
 (`setarch`), at fixed paths, in a fixed environment and with OpenMP's
 thread pool at the stage's thread count (`flow/fixed_paths.sh`), since
-OpenROAD's repairs order their work by memory address. At the Makefile's
-thread counts, runs 24 and 25 (two checkouts at other paths, the second
-on 8 processors) gave byte-equal databases at every stage but global
-routing, and the same views; the global route database varies from run
-to run (see the open items). A machine with fewer processors than a
-stage's thread count runs the stage's threads on the processors that it
-has.
+OpenROAD's repairs order their work by memory address; what that gave
+from a second checkout is in the status above (run 25). A machine with
+fewer processors than a stage's thread count runs the stage's threads on
+the processors that it has.
 
 ## Documents
 
