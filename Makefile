@@ -5,6 +5,7 @@ THREADS ?= 8
 CPUS ?= 0-7
 ROUTE_THREADS ?= 12
 ROUTE_CPUS ?= 0-11
+GRT_THREADS := 1
 
 WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/fluting_dfe/base
@@ -38,6 +39,7 @@ orfs_on = $(FIXED_PATHS) $(1) $(FIXED_ADDRESSES) $(MAKE) --no-print-directory -C
 	DONT_USE_CELLS='$(DONT_USE)'
 ORFS = $(call orfs_on,$(THREADS))
 ORFS_ROUTE = $(call orfs_on,$(ROUTE_THREADS))
+ORFS_GRT = $(call orfs_on,$(GRT_THREADS))
 PINNED := taskset -c $(CPUS)
 OPENROAD := $(PINNED) openroad -no_init -threads $(THREADS) -exit
 
@@ -69,11 +71,13 @@ cts: place
 	    -- $(ORFS) do-cts
 
 # Detailed routing is most of the run, so it takes twelve threads, a
-# fixed count of its own so that its result repeats.
+# fixed count of its own so that its result repeats. The global route step
+# takes one thread: on eight it wrote one of two databases from run to run,
+# and on one it wrote one database every time (runs/15_one_thread_route.rst).
 route: cts
 	$(STAGE) route --result $(RESULTS)/5_route.odb --after $(RESULTS)/4_cts.odb.sha256 \
 	    --inputs flow/fixed_paths.sh flow/config.mk flow/layout.mk flow/global_route_prepare.tcl flow/global_route_finish.tcl \
-	    -- $(ORFS) do-5_1_grt \
+	    -- $(ORFS_GRT) do-5_1_grt \
 	    -- taskset -c $(ROUTE_CPUS) $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: route

@@ -5,18 +5,20 @@
 # OpenROAD's repairs order part of their work by memory address. With
 # address randomization off, the addresses still follow the sizes of the
 # strings that a stage holds (the paths that it reads and writes, and its
-# environment) and the number of threads in OpenMP's pool, which OpenMP
-# takes from the processors that the process may run on unless
-# OMP_NUM_THREADS sets it (runs/13_fixed_paths.rst, runs/14_thread_pool.rst).
+# environment) (runs/13_fixed_paths.rst). A stage's database also follows
+# the number of threads in OpenMP's pool, which OpenMP takes from the
+# processors that the process may run on unless OMP_NUM_THREADS sets it
+# (runs/14_thread_pool.rst).
 # So each stage runs in a mount namespace of its own, where the design's
 # inputs lie at FIXED_ROOT and the build folder at FIXED_BUILD, whatever the
 # checkout's path, with an environment of HOME, LANG, OMP_NUM_THREADS and
 # PATH only. FIXED_ROOT holds rtl/, flow/ and constraints/ of the checkout,
 # mounted read-only, home/, an empty home folder, and build, a link to
 # FIXED_BUILD, where the checkout's build folder is mounted. OMP_NUM_THREADS
-# is the stage's thread count, the THREADS argument. PATH names the system's
-# folders, where this machine has OpenROAD, Yosys and KLayout; the flow
-# takes OpenROAD and Yosys from the flow's own install folder.
+# is the stage's thread count, the THREADS argument, a whole number from 1
+# written without leading zeros. PATH names the system's folders, where this
+# machine has OpenROAD, Yosys and KLayout; the flow takes OpenROAD and Yosys
+# from the flow's own install folder.
 #
 # Usage: fixed_paths.sh FIXED_ROOT FIXED_BUILD THREADS COMMAND [ARGUMENT ...]
 # from the checkout's top folder.
@@ -31,8 +33,8 @@ work=$2
 threads=$3
 shift 3
 case "$threads" in
-    ''|*[!0-9]*|0)
-        echo "fixed_paths.sh: THREADS is '$threads', not a positive whole number" >&2
+    ''|*[!0-9]*|0*)
+        echo "fixed_paths.sh: THREADS is '$threads', not a whole number from 1 without leading zeros" >&2
         exit 2 ;;
 esac
 
