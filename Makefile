@@ -73,7 +73,8 @@ cts: place
 # Detailed routing is most of the run, so it takes twelve threads, a
 # fixed count of its own so that its result repeats. The global route step
 # takes one thread: on eight it wrote one of two databases from run to run,
-# and on one it wrote one database every time (runs/15_one_thread_route.rst).
+# and on one the same database in each of seven runs
+# (runs/15_one_thread_route.rst).
 route: cts
 	$(STAGE) route --result $(RESULTS)/5_route.odb --after $(RESULTS)/4_cts.odb.sha256 \
 	    --inputs flow/fixed_paths.sh flow/config.mk flow/layout.mk flow/global_route_prepare.tcl flow/global_route_finish.tcl \

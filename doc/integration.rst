@@ -309,7 +309,10 @@ Known limits and open items
   the 442 windows passed, and 205 were never checked on this layout.
 - The flow stages run with address randomization off, at fixed paths,
   in a fixed environment and with OpenMP's pool at each stage's thread
-  count, since OpenROAD's repairs order their work by memory address.
-  A second checkout at another path, on 8 processors, built the same
-  final layout and the same views (runs 24 and 25,
-  ``runs/14_thread_pool.rst``); a second machine was not at hand.
+  count, since OpenROAD's repairs order their work by memory address,
+  and the global route step runs on one thread. A clean checkout at
+  another path, on an emulated machine of 8 processors and 22 GB of
+  memory with swap, built the same final layout and the same views
+  with one ``make signoff`` (run 26, ``runs/15_one_thread_route.rst``);
+  a second machine was not at hand. The route stage needs about 36 GB
+  of memory, or swap for what the machine lacks.

@@ -31,7 +31,11 @@ its row is the router's first pass. Run 24 is the first layout built with
 OpenMP's pool fixed at each stage's thread count; its final row is its
 whole sign-off run's. Run 25 is a clean checkout of run 24's commit, on 8
 processors with the tools shown an 8-processor machine; its final row is
-its whole sign-off run's, whose figures equal run 24's.
+its whole sign-off run's, whose figures equal run 24's. Run 26 is a clean
+checkout of 9daef51, with the global route step on one thread, built and
+signed off with one ``make signoff`` on 8 processors in 22 GB of memory
+with swap; it gave run 24's layout and views, and its final row is its
+whole sign-off run's, whose figures equal run 24's.
 
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================
 Run What changed                   Stage          WNS ps       TNS ps Hold ps Overflow DRC markers     Cell area um2 Record
@@ -66,4 +70,5 @@ Run What changed                   Stage          WNS ps       TNS ps Hold ps Ov
 23  run 22 from another checkout   detailed route \-           \-     \-      0        31,731 (pass 0) \-            13_fixed_paths.rst
 24  OpenMP pool at thread count    ECO (final)    +10.2        0      +4.0    0        0               14,073 final  14_thread_pool.rst
 25  run 24 on 8 processors         ECO (final)    +10.2        0      +4.0    0        0, as run 24    14,073 final  14_thread_pool.rst
+26  one-thread global route, 22 GB ECO (final)    +10.2        0      +4.0    0        0, as run 24    14,073 final  15_one_thread_route.rst
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================

@@ -19,20 +19,27 @@ Makefile's defaults. Its whole sign-off run, `make signoff RUN='run 24'`
 at 0897c49 (the views committed), ended `SIGNOFF PASS` with 30 checks
 passed, `func` and `shift` both timed at SS, TT and FF, and the project's
 own checks and power figures passed.
-Run 25, a clean checkout of 019ef21 at another path on 8 processors, with
-the tools shown an 8-processor machine, built the same layout: its
-routed and final databases, netlist and DEF are byte-equal to run 24's
-(its GDS and SPEF differ only in their dates). Its `make signoff`
-ended `SIGNOFF PASS` with `rebuilt` among the 30 passed checks: the
-eight views that it built are byte-equal to the committed ones, and its
-sign-off figures equal run 24's but for the RTL simulation's time.
-The four further DRC draws of `make drc-seeds` passed (seeds 1 to 4, run
-side by side with its command); the release run was not run on this layout.
+Run 26, a clean checkout of 9daef51 at another path, built the same
+layout from an empty `build/` with one `make signoff RUN='run 26'` on an
+emulated second machine: 8 processors, shown to the tools as 8, and a
+memory cgroup of 22 GB, with up to 20.3 GB of swap in use. Every
+database from synthesis to the ECO's final one, its netlist and DEF are
+byte-equal to run 24's (the GDS and SPEF differ only in their dates). Its
+sign-off run ended `SIGNOFF PASS` with `rebuilt` among the 30 passed
+checks: the eight views that it built are byte-equal to the committed
+ones, and its sign-off figures equal run 24's but for the RTL
+simulation's time (`runs/15_one_thread_route.rst`).
+The four further DRC draws of `make drc-seeds` passed on run 24 (seeds 1
+to 4, run side by side with its command); the release run was not run on
+this layout.
 
 What changed against release 1.4 (run 21):
 - Every flow stage runs at fixed paths, in a fixed environment, with
   OpenMP's thread pool fixed at the stage's thread count
   (`flow/fixed_paths.sh`, and Using the repository below).
+- The global route step runs on one thread, where it wrote one database
+  in each of seven runs; on eight it wrote one of two from run to run
+  (9daef51).
 - So run 24 is a new layout of the same inputs. Its ECO made 2 setup, 20
   hold and 4 capture-side swaps, three of them clock leaf buffers, which
   the sign-off configuration's frozen check lists with their reason.
@@ -57,14 +64,18 @@ What is open or limited (the run record lists each):
 - DRC: the kit's deck passed on 237 of the die's 442 windows, in the
   sign-off run's draw and the four further draws of `make drc-seeds`;
   205 windows were never checked on this layout.
-- The global route stage writes one of two databases from run to run
-  (two lists of pin ids where one id stands twice in one of them), of a
-  cause that was not found (`runs/14_thread_pool.rst`).
 - No second machine was at hand, so `make signoff` has not been run from
-  a clean checkout on one: run 25 showed the tools 8 processors on this
-  machine, and another processor model, kernel or library was not tried.
-  The route stage needs 35.4 GB (34.3 GB on 8 processors), so a machine
-  with less memory can't build the layout.
+  a clean checkout on one: run 26 emulated one on this machine (8
+  processors, 22 GB of memory), and another processor model, kernel or
+  library was not tried.
+- The route stage holds about 36 GB (35.4 GB in run 24, 34.3 GB on 8
+  processors), most of it in the detailed router, which by its source
+  (read in a public version) keeps a batch of finished workers at a
+  time, a batch that follows the die's area; no setting of the router or
+  the flow sets it. A machine with less memory needs swap
+  for the rest, and takes longer: run 26, in 22 GB with up to 20.3 GB of
+  swap, took 7,000 s for the stage, against 5,048 s in memory on 8
+  processors (run 25).
 - The release run (`make release`) was not run on run 24.
 - The flow stages need root or user namespaces (`unshare`).
 - The bench's host never raises a request at the first `reg_clk` edge
@@ -104,7 +115,7 @@ wherever a path or a figure includes the macros.
 | Synthesized cells | 102,000 (1.5 x 68,000) | 90,337 | `signoff run`, size |
 | SLVT share of cells | 25% | 0.26% (246 of 94,115 standard cells) | `scripts/cell_share.py` |
 | Starting utilization | 46% | 46.1% (cells and macros over the fixed core) | `flow/floorplan.py` |
-| Detailed routing | no marker | 0 markers after 7 passes (31,921 in the first); the route stage took 3,757 s and 35.4 GB at 12 threads | flow, `signoff run`, routing |
+| Detailed routing | no marker | 0 markers after 7 passes (31,921 in the first); the route stage took 3,757 s and 35.4 GB at 12 threads (run 26: 7,000 s in 22 GB with up to 20.3 GB of swap) | flow, `signoff run`, routing |
 | Static IR drop | 3% a rail | 2.11% (14.7 mV) on VDD and 2.08% (14.5 mV) on VSS, fed at 63 points on the M7 straps of each rail; an estimate, with the SRAMs at their assumed power | `signoff run`, ir |
 | DRC (kit deck) | no violation | 0 violations on the 89 of 442 windows that the sign-off run drew and on four further draws (seeds 1 to 4): 237 of the 442 windows passed, 205 never checked | `signoff run`, drc |
 | Line and branch coverage | 90% | 98.7% and 98.1% | `signoff run`, coverage |
@@ -145,10 +156,12 @@ Each stage runs again only when the content of its inputs changes. Results
 go under `build/`. The stages run with address randomization off
 (`setarch`), at fixed paths, in a fixed environment and with OpenMP's
 thread pool at the stage's thread count (`flow/fixed_paths.sh`), since
-OpenROAD's repairs order their work by memory address; what that gave
-from a second checkout is in the status above (run 25). A machine with
-fewer processors than a stage's thread count runs the stage's threads on
-the processors that it has.
+OpenROAD's repairs order their work by memory address; the global route
+step runs on one thread. What that gave from a second checkout is in the
+status above (run 26). A machine with fewer processors than a stage's
+thread count runs the stage's threads on the processors that it has. The
+route stage's memory, and swap where a machine has less, is in the open
+items above.
 
 ## Documents
 
