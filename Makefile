@@ -172,7 +172,7 @@ signoff: eco
 # and the figures must lie within 2% of runs/signoff.csv, which the
 # layout's own whole run (make signoff) records, and the DRC check on
 # further draws of the die's windows. Its report is in build/signoff/release.
-# From an empty build/, 'make release signoff RUN=...' builds the layout,
+# From a clean checkout, 'make release signoff RUN=...' builds the layout,
 # passes it under the release bars against the committed record, and then
 # records the run's figures in runs/signoff.csv.
 release:

@@ -21,7 +21,8 @@
 # from the flow's own install folder.
 #
 # Usage: fixed_paths.sh FIXED_ROOT FIXED_BUILD THREADS COMMAND [ARGUMENT ...]
-# from the checkout's top folder.
+# from the checkout's top folder, which holds rtl/, flow/ and constraints/;
+# build/ is made there if it is missing.
 set -eu
 
 if [ "$#" -lt 4 ]; then
@@ -39,12 +40,21 @@ case "$threads" in
 esac
 
 checkout=$(pwd -P)
-for entry in rtl flow constraints build; do
+for entry in rtl flow constraints; do
     if [ ! -d "$checkout/$entry" ]; then
         echo "fixed_paths.sh: $checkout/$entry is not a folder; run from the checkout's top folder" >&2
         exit 2
     fi
 done
+# A clean checkout has no build folder; it is made here, where a stage first
+# needs it. A build that is a file, or a link to a missing folder, is refused.
+if [ ! -d "$checkout/build" ]; then
+    if [ -e "$checkout/build" ] || [ -L "$checkout/build" ]; then
+        echo "fixed_paths.sh: $checkout/build is there but is not a folder (a file, or a link to a missing folder)" >&2
+        exit 2
+    fi
+    mkdir "$checkout/build"
+fi
 build=$(cd "$checkout/build" && pwd -P)
 case "$build/" in
     "$root"/*|"$work"/*)
