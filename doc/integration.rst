@@ -310,9 +310,12 @@ Known limits and open items
 - The flow stages run with address randomization off, at fixed paths,
   in a fixed environment and with OpenMP's pool at each stage's thread
   count, since OpenROAD's repairs order their work by memory address,
-  and the global route step runs on one thread. A clean checkout at
-  another path, on an emulated machine of 8 processors and 22 GB of
-  memory with swap, built the same final layout and the same views
-  with one ``make signoff`` (run 26, ``runs/15_one_thread_route.rst``);
-  a second machine was not at hand. The route stage needs about 36 GB
-  of memory, or swap for what the machine lacks.
+  and the global route step runs on one thread. A clean checkout of
+  c1e1151 on a second machine of 8 processors and 23 GB of memory with
+  swap built the same final layout and passed sign-off with ``make
+  signoff`` (figures as reported from that machine,
+  ``runs/16_clean_checkout.rst``), as did run 26 on this machine with 8
+  processors and 22 GB (``runs/15_one_thread_route.rst``). The first
+  stage makes ``build/`` where a clean checkout has none. The route
+  stage needs about 36 GB of memory, or swap for what the machine
+  lacks.

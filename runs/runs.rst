@@ -35,7 +35,10 @@ its whole sign-off run's, whose figures equal run 24's. Run 26 is a clean
 checkout of 9daef51, with the global route step on one thread, built and
 signed off with one ``make signoff`` on 8 processors in 22 GB of memory
 with swap; it gave run 24's layout and views, and its final row is its
-whole sign-off run's, whose figures equal run 24's.
+whole sign-off run's, whose figures equal run 24's. Run 27 is a clean
+checkout of 97bfdea with no build folder, run with one ``make
+signoff``; it gave run 24's databases through the global route and was
+stopped in detailed routing, whose pass its row names.
 
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================
 Run What changed                   Stage          WNS ps       TNS ps Hold ps Overflow DRC markers     Cell area um2 Record
@@ -71,4 +74,5 @@ Run What changed                   Stage          WNS ps       TNS ps Hold ps Ov
 24  OpenMP pool at thread count    ECO (final)    +10.2        0      +4.0    0        0               14,073 final  14_thread_pool.rst
 25  run 24 on 8 processors         ECO (final)    +10.2        0      +4.0    0        0, as run 24    14,073 final  14_thread_pool.rst
 26  one-thread global route, 22 GB ECO (final)    +10.2        0      +4.0    0        0, as run 24    14,073 final  15_one_thread_route.rst
+27  clean checkout, no build/      detailed route \-           \-     \-      0        140 (pass 3)    \-            16_clean_checkout.rst
 === ============================== ============== ============ ====== ======= ======== =============== ============= ============================

@@ -29,6 +29,15 @@ sign-off run ended `SIGNOFF PASS` with `rebuilt` among the 30 passed
 checks: the eight views that it built are byte-equal to the committed
 ones, and its sign-off figures equal run 24's but for the RTL
 simulation's time (`runs/15_one_thread_route.rst`).
+A clean checkout of c1e1151 on a second machine (8 processors, 23 GB of
+memory with swap), with an empty `build/` made beforehand, built the same
+layout with `make signoff` at the Makefile's defaults, which ended
+`SIGNOFF PASS` with `rebuilt` 8 of 8 (figures as reported from that
+machine, `runs/16_clean_checkout.rst`).
+Run 27, `make signoff RUN='run 27'` in a clean checkout of 97bfdea
+(clone and checkout only, no `build/`), wrote run 24's databases through
+the global route and was stopped in detailed routing, on a machine about
+three times slower, to leave the session's time for CI (same record).
 The four further DRC draws of `make drc-seeds` passed on run 24 (seeds 1
 to 4, run side by side with its command); the release run was not run on
 this layout.
@@ -64,10 +73,11 @@ What is open or limited (the run record lists each):
 - DRC: the kit's deck passed on 237 of the die's 442 windows, in the
   sign-off run's draw and the four further draws of `make drc-seeds`;
   205 windows were never checked on this layout.
-- No second machine was at hand, so `make signoff` has not been run from
-  a clean checkout on one: run 26 emulated one on this machine (8
-  processors, 22 GB of memory), and another processor model, kernel or
-  library was not tried.
+- `make signoff` from a clean checkout with no `build/` has not yet
+  ended: run 27 (97bfdea) was stopped in detailed routing. The last
+  finished layout is run 24's (the flow of 019ef21), rebuilt at 9daef51
+  (run 26) and at c1e1151 (the second machine). One second machine was
+  tried; no other processor model, kernel or library.
 - The route stage holds about 36 GB (35.4 GB in run 24, 34.3 GB on 8
   processors), most of it in the detailed router, which by its source
   (read in a public version) keeps a batch of finished workers at a
@@ -145,7 +155,7 @@ mount namespace, and so need root or user namespaces.
 | `make eco` | the routed ECO stage: threshold-voltage swaps for setup, slew and hold (on the data path, then the capture side), and the GDS |
 | `make signoff RUN='run N'` | the layout to GDS and the ECO, the hand-off views, the whole `signoff run`, the project's own checks and the power figures, which name run N (without `RUN`, the commit) |
 | `make release RUN='run N'` | the same with `signoff run --release`, which compares the figures with `runs/signoff.csv` and allows nothing open, then `make drc-seeds` |
-| `make release signoff RUN='run N'` | from an empty `build/`: the release first, against the committed views and record (report in `build/signoff/release`), then the recording run (`build/signoff/fluting_dfe`) |
+| `make release signoff RUN='run N'` | from a clean checkout: the release first, against the committed views and record (report in `build/signoff/release`), then the recording run (`build/signoff/fluting_dfe`) |
 | `make drc-seeds` | the `drc` check on four further draws of the die's windows, then `make drc-windows`: which windows passed and which were never checked |
 | `make power-report POWER_RUN='run N'` | the power table of `views/` from the sign-off run's activity and parasitics |
 | `make own-checks` | scan shift, four-state simulation, SLVT share, clock report on the extracted parasitics, routed floorplan and pin-plan check |
@@ -153,13 +163,16 @@ mount namespace, and so need root or user namespaces.
 | `make test-formal` | the bank schedule proof (SymbiYosys) |
 
 Each stage runs again only when the content of its inputs changes. Results
-go under `build/`. The stages run with address randomization off
+go under `build/`, which the first stage makes where a clean checkout has
+none (a `build` that is a file, or a link to a missing folder, stops it).
+The stages run with address randomization off
 (`setarch`), at fixed paths, in a fixed environment and with OpenMP's
 thread pool at the stage's thread count (`flow/fixed_paths.sh`), since
 OpenROAD's repairs order their work by memory address; the global route
-step runs on one thread. What that gave from a second checkout is in the
-status above (run 26). A machine with fewer processors than a stage's
-thread count runs the stage's threads on the processors that it has. The
+step runs on one thread. What that gave from other checkouts and a
+second machine is in the status above (runs 26 and 27). A machine with
+fewer processors than a stage's thread count runs the stage's threads on
+the processors that it has. The
 route stage's memory, and swap where a machine has less, is in the open
 items above.
 
