@@ -172,9 +172,8 @@ OpenROAD's repairs order their work by memory address; the global route
 step runs on one thread. What that gave from other checkouts and a
 second machine is in the status above (runs 26 and 27). A machine with
 fewer processors than a stage's thread count runs the stage's threads on
-the processors that it has. The
-route stage's memory, and swap where a machine has less, is in the open
-items above.
+the processors that it has. The route stage's memory, and swap where a
+machine has less, is in the open items above.
 
 ## Documents
 
